@@ -45,9 +45,19 @@ build/fts_top/9_eco.odb: private NUM_CORES := $(BACKEND_CORES)
 build/fts_top/9_eco.odb: build/fts_top/9_eco.hash
 	$(call openroad,fts_top,build/fts_top/8_route.odb,flow/fts_top/eco.tcl,9_eco)
 
+# threshold-voltage swaps on the routed top, which leave the routing as it is
+.PRECIOUS: build/fts_top/10_swap.hash build/fts_top/10_swap.odb
+build/fts_top/10_swap.hash: build/fts_top/9_eco.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) \
+    flow/fts_top/swap.tcl $(SDC_fts_top) FORCE
+	$(call stamp,)
+
+build/fts_top/10_swap.odb: private NUM_CORES := $(BACKEND_CORES)
+build/fts_top/10_swap.odb: build/fts_top/10_swap.hash
+	$(call openroad,fts_top,build/fts_top/9_eco.odb,flow/fts_top/swap.tcl,10_swap)
+
 # fill, netlist, DEF, GDS and parasitics
 FINAL_INPUT_fts_slice := build/fts_slice/8_route.odb
-FINAL_INPUT_fts_top := build/fts_top/9_eco.odb
+FINAL_INPUT_fts_top := build/fts_top/10_swap.odb
 
 build/%/final.hash: $$(FINAL_INPUT_$$*) $$(VIEWS_$$*) $(BACKEND_SCRIPTS) flow/finish.tcl $$(SDC_$$*) $$(MACRO_GDS_$$*) FORCE
 	$(call stamp,)

@@ -144,6 +144,96 @@ foreach inst $locked {
 }
 global_connect
 
+# split clock leaves
+# A leaf of up to 30 registers spread over 80 um left clock slews of up to 69 ps at TT on
+# seven leaves (run s5, 60 ps allowed). Each leaf whose worst sink slew, from the global
+# routes, is over the threshold gets a twin of its buffer on the same parent net; the sinks
+# on the far side of the median along the longer side of the leaf go to the twin. The
+# global routes read about 40% above the extracted slews, so the threshold (ps) is low.
+estimate_parasitics -global_routing
+set leaf_split_slew 65
+set split 0
+foreach driver [get_cells -quiet clkbuf_leaf_*] {
+  set out [get_pins -of_objects $driver -filter "direction==output"]
+  set leaf [get_nets -of_objects $out]
+  set sinks [get_pins -of_objects $leaf -filter "direction==input"]
+  set worst 0
+  foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $leaf_split_slew} {
+    continue
+  }
+  set items {}
+  set xs {}
+  set ys {}
+  foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  set far [lrange $items $half end]
+  set db_driver [sta::sta_to_db_inst $driver]
+  set master [$db_driver getMaster]
+  set name [$db_driver getName]_split
+  set twin [odb::dbInst_create $block $master $name]
+  set twin_net [odb::dbNet_create $block [[sta::sta_to_db_net $leaf] getName]_split]
+  $twin_net setSigType CLOCK
+  set cx 0
+  set cy 0
+  foreach item $far {
+    lassign $item iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr cx $x
+    incr cy $y
+  }
+  set cx [expr {$cx / [llength $far]}]
+  set cy [expr {$cy / [llength $far]}]
+  foreach iterm [$db_driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isInputSignal]} {
+      [$twin findITerm [$mterm getName]] connect [$iterm getNet]
+      lappend touched [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$twin findITerm [$mterm getName]] connect $twin_net
+      lappend touched [$iterm getNet]
+    }
+  }
+  lappend touched $twin_net
+  $twin setLocation $cx $cy
+  $twin setPlacementStatus PLACED
+  lappend moved $twin
+  incr split
+  puts [format "%s: worst sink slew %.1f ps, %d of %d sinks to %s at %.1f %.1f" $name $worst \
+    [llength $far] [llength $items] [$twin_net getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+}
+puts "$split clock leaves split"
+
+# legalize the twins alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
 # repair of the latches' new input wires and of test_mode
 # Only slew and capacitance are repaired, which buffers long nets and leaves the rest of the
 # routed design as it is. Every net on a new or resized cell is routed again.
