@@ -20,8 +20,10 @@ module fakeregfile_32x46 (
     if ($test$plusargs("mbist_fault")) begin
       int target;
       void'($value$plusargs("mbist_fault=%d", target));
-      if (target == index)
+      if (target == index) begin
         fault_row = 5;
+        fakeregfile_fault_pkg::planted = $sformatf("%m");
+      end
     end
   end
 

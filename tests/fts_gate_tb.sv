@@ -354,7 +354,48 @@ module fts_gate_tb;
     $display("%0d FAIL bits set, %0d expected", failures, expected_failures);
     if (failures != expected_failures)
       fail($sformatf("%0d FAIL bits set, %0d expected", failures, expected_failures));
+
+    // the planted macro's own bit, slice s macro m at bit 3 + 6 s + m
+    if (fakeregfile_fault_pkg::planted != "") begin
+      int slice;
+      int macro;
+      slice = name_index(fakeregfile_fault_pkg::planted, "u_slice");
+      macro = name_index(fakeregfile_fault_pkg::planted, "g_state[");
+      if (macro < 0) begin
+        macro = name_index(fakeregfile_fault_pkg::planted, "g_queue[");
+        if (macro >= 0)
+          macro = macro + STATE_MACROS;
+      end
+      if (slice < 0 || macro < 0)
+        fail($sformatf("no slice and macro in the planted macro's name %s", fakeregfile_fault_pkg::planted));
+      else begin
+        $display("fault planted in %s: slice %0d macro %0d, FAIL bit %0d expected",
+                 fakeregfile_fault_pkg::planted, slice, macro, 3 + SLICE_MACROS * slice + macro);
+        if (failed[SLICE_MACROS * slice + macro] !== 1'b1)
+          fail($sformatf("FAIL bit %0d of the planted macro is not set", 3 + SLICE_MACROS * slice + macro));
+      end
+    end
   endtask
+
+  // the decimal number that follows the first occurrence of key in name, or -1
+  function automatic int name_index(string name, string key);
+    int value;
+    bit found;
+    for (int start = 0; start + key.len() <= name.len(); start++) begin
+      if (name.substr(start, start + key.len() - 1) == key) begin
+        value = 0;
+        found = 0;
+        for (int position = start + key.len(); position < name.len(); position++) begin
+          if (name[position] < "0" || name[position] > "9")
+            break;
+          value = value * 10 + (name[position] - "0");
+          found = 1;
+        end
+        return found ? value : -1;
+      end
+    end
+    return -1;
+  endfunction
 
   // scan
   // Each chain gets its own pseudo-random stream, and scan_out is read in the low phase,

@@ -31,7 +31,7 @@ fault_status=$?
 verdicts=""
 for run in clean fault; do
   echo "$run run:"
-  grep -E "^(ERROR|status|FAIL bit|[0-9]+ FAIL bits|RESULT)" $work/$run.log | sed 's/^/  /'
+  grep -E "^(ERROR|status|FAIL bit|[0-9]+ FAIL bits|fault planted|RESULT)" $work/$run.log | sed 's/^/  /'
   if ! grep -q "^RESULT PASS" $work/$run.log; then
     if grep -q "^RESULT FAIL" $work/$run.log; then
       verdicts="$verdicts, $run run: $(grep -m1 '^ERROR' $work/$run.log | sed 's/^ERROR at *[0-9.]* ns: //')"
