@@ -13,6 +13,7 @@ module fakeregfile_128x64 (
   logic [63:0] memory [0:127];
   int fault_row;
   int index;
+  int marked;
 
   initial begin
     index = fakeregfile_fault_pkg::claim_index();
@@ -22,7 +23,7 @@ module fakeregfile_128x64 (
       void'($value$plusargs("mbist_fault=%d", target));
       if (target == index) begin
         fault_row = 5;
-        fakeregfile_fault_pkg::planted = $sformatf("%m");
+        marked = fakeregfile_fault_pkg::mark_planted($sformatf("%m"));
       end
     end
   end

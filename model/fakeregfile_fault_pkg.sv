@@ -6,6 +6,11 @@ package fakeregfile_fault_pkg;
   // hierarchical name of the instance that holds the planted fault
   string planted = "";
 
+  function automatic int mark_planted(string name);
+    planted = name;
+    return 1;
+  endfunction
+
   function automatic int claim_index();
     int index;
     index = instances;
