@@ -48,11 +48,12 @@ build/fts_top/9_eco.odb: build/fts_top/9_eco.hash
 # threshold-voltage swaps on the routed top, which leave the routing as it is
 .PRECIOUS: build/fts_top/10_swap.hash build/fts_top/10_swap.odb
 build/fts_top/10_swap.hash: build/fts_top/9_eco.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) \
-    flow/fts_top/swap.tcl $(SDC_fts_top) FORCE
+    flow/extract.tcl flow/fts_top/swap.tcl $(SDC_fts_top) FORCE
 	$(call stamp,)
 
 build/fts_top/10_swap.odb: private NUM_CORES := $(BACKEND_CORES)
 build/fts_top/10_swap.odb: build/fts_top/10_swap.hash
+	$(call openroad,fts_top,build/fts_top/9_eco.odb,flow/extract.tcl,10_swap_extract,SPEF_OUT=build/fts_top/10_swap_input.spef)
 	$(call openroad,fts_top,build/fts_top/9_eco.odb,flow/fts_top/swap.tcl,10_swap)
 
 # fill, netlist, DEF, GDS and parasitics

@@ -9,9 +9,8 @@ set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
 # parasitics of the routed top
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_swap_input.spef
+# They are extracted in a session of their own, because extraction drops the router's
+# patches from the database that this stage writes.
 foreach corner $corners {
   read_spef -corner $corner $build/10_swap_input.spef
 }
