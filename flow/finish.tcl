@@ -48,6 +48,10 @@ foreach lef $lefs {
   append lef_elements "<lef-files>$lef</lef-files>"
 }
 regsub {<lef-files>.*?</lef-files>} $technology $lef_elements technology
+# Split into two-point paths, a wire whose first or last segment is shorter than half its
+# width lost that segment in the GDS (seven M2 stubs of the top's ECO routes), so wires are
+# read as joined paths.
+regsub {<lefdef>} $technology "<lefdef><joined-paths>true</joined-paths>" technology
 set lyt [open $build/final.lyt w]
 puts -nonewline $lyt $technology
 close $lyt
