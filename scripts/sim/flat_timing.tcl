@@ -46,8 +46,9 @@ if {$failed} {
 # parasitics on every driver and load
 # A name that matches nothing, a slice read under the wrong path or a net missing from
 # either SPEF shows as a reader warning, a driver without parasitics or a load that its
-# driver's network does not reach. The one accepted case is an input port that drives
-# nothing, which has no wire to extract.
+# driver's network does not reach. A driver with no load has no wire to extract, so an
+# input port or a cell output that drives nothing is accepted, and the cell outputs are
+# listed in the log.
 set problems {}
 set warnings [regexp -all -inline -line {^Warning.*$} $spef_messages]
 if {[llength $warnings] > 0} {
@@ -76,12 +77,19 @@ if {![info exists unannotated_count] || ![info exists partial_count]
 }
 
 set unconnected 0
+set unloaded {}
 set unexplained {}
 foreach name $unannotated {
   set port [get_ports -quiet $name]
   if {[llength $port] == 1 && [get_property $port direction] eq "input"
       && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
     incr unconnected
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] == 0} {
+    lappend unloaded $name
   } else {
     lappend unexplained $name
   }
@@ -95,7 +103,10 @@ if {[llength $partial] > 0} {
 if {[llength $problems] > 0} {
   error "parasitics incomplete, [join $problems {; }]"
 }
-puts "$unconnected drivers without parasitics, all of them input ports that drive nothing"
+puts "$unconnected input ports that drive nothing, and [llength $unloaded] cell outputs with no load, have no parasitics"
+foreach name $unloaded {
+  puts "  no load: $name"
+}
 
 # Port paths are left to each level's sign-off. The SDC is read before the clocks are
 # propagated, so that its port budgets skip the search for the registers' mean arrival,
