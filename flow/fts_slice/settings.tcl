@@ -23,6 +23,7 @@ set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
+set macro_strap_pitch 0.54
 
 # placement
 set place_density 0.62
