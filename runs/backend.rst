@@ -91,3 +91,92 @@ sdc          passed; constrained and exceptions passed too
 The lockup-latch paths that missed by 130 ps at global route met after extraction, as the worst setup paths are now elsewhere. The test_mode slew is the one the ECO stage removes. The ECO stage was then started on the routed database of run b5, at four threads. Its slew repair found 74 slew and 1 capacitance violations, and its detailed route had not finished when this record was written, so a sign-off run of the ECO's final layout is the next step.
 
 The project's scripts on the final netlists of both levels: scan-sim shifted all eight chains (PASS), mbist-sim passed its clean run and its run with a planted fault, xcheck had passed on the top's netlist from global routing, and targets passed on both final databases with their parasitics (top insertion delay 178.5 to 467.8 ps at SS, 258.4 ps of setup skew counting the slices' pins; slice 169.0 to 221.3 ps). Flat timing across both netlists, each slice copy with the slice's sign-off parasitics, missed setup by 81.2 ps at SS in func, capture and mbist, on u_accept.acc_seq[1] into slice 6, where one wire takes 676 ps, and hold by 1.7 ps at FF. 34 nets were left without parasitics there, so the flat figure needs a check against the views' 32.0 ps. Excerpts: runs/fts_top_final_report.txt, runs/fts_top_signoff_s5.txt, runs/flat_timing_s5.txt and runs/targets_final.txt.
+
+Full sign-off of run b5 (run s6)
+--------------------------------
+
+Run s6 took every check on the final layout of run b5, before the ECO stage, and its figures stand in runs/signoff.csv: 23 checks passed, among them lvs, power (351 mW), bench, coverage, mutants, gatesim, rtl and equiv. It failed ir and drc, and slack, clocks, electrical and levels stayed open as listed. Excerpt: runs/fts_top_signoff_s6.txt.
+
+===========  =====================================================================================
+Check        Result
+===========  =====================================================================================
+ir           7.17% on VDD and 7.35% on VSS against 2.0%, worst inside slices 4 and 6 (below)
+drc          1,082 markers in two rules that stock blocks never break, on 265 of the die's 1,323 windows: M6.W.2 (915, the M6 pads of the grid's M5 to M8 via stacks, 1.54 um tall against 0.64 um) and V7.M7.EN.1 (167, V7 enclosure in the same stacks); 118,517 markers in 18 rules that stock blocks break too are not judged, among them M8.S.8 and M9.S.8, since the 1.6 um mesh straps stand 0.4 um apart where 1.0 um is asked
+slack        as in run s5: setup -32.0 ps at SS, hold -2.9 ps at FF
+clocks       as in run s5: clock slew 70.6 ps at TT on 43 pins
+electrical   as in run s5: the test_mode net's slew
+levels       the slice's own run (s3) fails on ir
+===========  =====================================================================================
+
+Run b6: the ECO and swap stages on run b5
+-----------------------------------------
+
+Run b6 (commit bf003e2) took run b5's routed database through the ECO stage and the new swap stage. The ECO stage moved the eight lockup latches beside the first slice's scan inputs and clocked them from the nearest register's leaf. It split the ten clock leaves whose worst sink slew read over 65 ps from the global routes (65 to 121 ps there, about 40% above extraction), giving each a twin buffer for the far half of its sinks. It then repaired slew and capacitance with test_mode released (95 buffers on 68 nets, 6 cells resized), and 85 nets were routed again. Detailed routing went over the whole die once more and took 1 h 57 min at eight threads, with 1,696 violations after the first pass and none after the second. The stage stopped with STA-2203 (get_property on an odb net) after it had written its database and report. The same script without the detailed route ends cleanly, and the cause is not yet found.
+
+The swap stage reads the routed top's parasitics and moves cells of the last setup misses to SLVT, and cells of the last hold misses to slower flavours, keeping any swap that leaves the other check its margin (12 ps of setup, 4 ps of hold). It swapped 28 cells to SLVT and 4 to slower flavours, and left the routing as it was. Its first version extracted the parasitics in the same session, and so wrote a database without the router's patches; sign-off run s7 of that layout then found 24,452 M2 minimum-area markers and some 7,000 corner-spacing markers, and seven M2 stubs missing from the GDS, where KLayout had split wires whose last segment was shorter than half their width. Extraction now runs in a session of its own (commit b21b2a8), the GDS is written from joined paths (commit ebd9d55), and the swap and finish stages of run b6 were run again with these commits. The swaps and the netlist came out the same.
+
+::
+
+  stage           final
+  cells           41725 (and 3093 taps, 131548 fill)
+  utilization     71.3 % (cells, taps and macros over the core)
+  SLVT            5.7 %
+  setup SS        WNS 0.0 ps (a lockup latch borrowing), +15.4 ps at the worst register
+  hold SS         WNS 16.1 ps
+  setup FF        WNS 88.8 ps
+  hold FF         WNS 1.5 ps
+
+Sign-off run s9 (commit 225ff03) took every check but drc, mutants and coverage on this layout, since the RTL and the grid are those of run s6: 23 passed, and ir, electrical and levels stay open. Excerpt: runs/fts_top_signoff_s9.txt.
+
+===========  =====================================================================================
+Check        Result
+===========  =====================================================================================
+slack        72 of 72 items in every mode and corner: setup 0.0 ps at a lockup latch that borrows, hold +4.9 ps
+clocks       32 of 32 items: clock slew 58.0 ps at TT (60 allowed), latency 371 ps, skew 51.7 ps, port skew 35.1 ps
+routing      passed, with the router's patches kept
+lvs          passed, with the GDS written from joined paths
+electrical   13 of 25 items: slew up to 0.343 ns at SS on 13 pins (wire17227/A, place13623/A), which the ECO stage's repair, on placement estimates, left over 0.32 ns
+ir           7.17% on VDD and 7.35% on VSS, as in run s6
+levels       the slice's run s3 fails on ir; the slice of run b7 passes, and the top is not yet built on it
+===========  =====================================================================================
+
+The project's scripts on the final netlists of run b6 and of the slice of run b3, whose netlist did not change with the swaps' second run: xcheck (27 control outputs known at 1,352 edges after reset), scan-sim (all eight chains), mbist-sim (a clean run, and a fault in slice 2's state macro 3 that set FAIL bit 18 alone), targets (runs/targets_final.txt: SLVT 5.7%, insertion delay 181.8 to 430.8 ps at SS, skew 244.8 ps counting the slices' pins) and the chain and floorplan checks passed. The MBIST check was seen to fail on a top netlist with the FAIL buses of slices 2 and 3 swapped ("FAIL bit 18 of the planted macro is not set"). Flat timing, on run s9's layout and parasitics, missed setup by 57.3 ps at SS on the same acc_seq[1] net into slice 6, and met hold (+4.9 ps at FF); runs/flat_timing_b6.txt.
+Static drop at the top (runs s6, i1 to i3)
+-----------------------------------------
+
+Run s6 found 7.17% on VDD and 7.35% on VSS against the top's 2.0%, worst inside slices 4 and 6. The check feeds each slice's power (41.9 mW, run s3) into its M5 supply pins along the slice's centre line, so the current of each 0.12 um strap flows along the strap from the nearest top via stack to that line. In slice 4 the stacks stand 2.35 um from it, and each strap there carries 2.2 mA, about 20 mV of the 50 mV. The bumps' spreading into the M8 and M9 mesh gives most of the rest.
+
+Three trials ran on a scratch copy of run b5's final database, with the grid rebuilt by pdngen and signoff's ir check alone, the bumps modelled as the M9 straps under each 16 um pad at 1 um steps:
+
+=====  ======================================================================  ========  ========
+Run    Top grid                                                                VDD       VSS
+=====  ======================================================================  ========  ========
+s6     as built: M8 and M9 1.6 um at 10.8 um pitch, one feed point a crossing  7.17%     7.35%
+i1     as built, pad-sized bumps                                                7.28%     7.17%
+i2     M8 and M9 2.0 um at 6.0 um pitch, spacing 1.0 um                         3.17%     3.17%
+i3     M8 0.96 um at 2.92 um pitch, M9 as i2                                    2.57%     2.56%
+=====  ======================================================================  ========  ========
+
+Pad-sized bumps change nothing, and a denser M8 brings the stacks closer to the slices' centre lines. The rest stands on the slices' thin M5 pins. The slice's power in these runs holds 35.2 mW of register files: the kit's fakeregfile view gives each instance 4.97 mW at TT in the workload, and the locked macro power of 1.1 or 0.5 mW is added to it, where the requirements count 1.1 and 0.5 mW a macro. At that count a slice would draw about 12 mW, and the figures above would fall to about a third.
+
+Flat timing
+-----------
+
+Flat timing on run s5's layout missed setup by 81.2 ps at SS, on u_accept.acc_seq[1] into slices 4 to 7, and the figure is real. The top's net net11536 carries 85 fF and 10 kOhm of wire from place11537 (BUFx5) to the four slices' acc_seq[1] pins, and reaches them with a 1.4 ns edge. The slices' timing views give their inputs no slew limit and a setup constraint that does not depend on the input slew, so neither the top's repair nor its sign-off saw the slew, and the slices' first buffers are 200 ps slower in the flat run than in their views. 591 slice inputs are over the kit's 320 ps at SS there. The joined parasitics are complete: every load of every driver is reached. The 34 drivers without parasitics are the AHB-Lite inputs that drive nothing, and on run b6 a clock leaf buffer that lost its last load to the moved lockup latches (clkbuf_leaf_125) is a second kind, now listed by the check. The fix belongs in the slice's views, which should carry a slew limit on every input, so that the top's repair buffers those nets.
+
+Slice grid (runs b7 and s8)
+---------------------------
+
+Commit 225ff03 adds straps of both rails over every register file at 0.54 um, on the core straps' pattern, with a V4 via on every M4 bar, and a strap pair at the east row ends. The descriptor files get 110 to 121 M4 to M5 vias a rail instead of 11, the state files 660 instead of 88. A pdngen macro grid with its own straps had left each file on an island: pdngen cuts the core straps over a macro grid, and check_power_grid then started its walk on one island and reported the whole grid unconnected. OpenROAD's own analysis after the grid, with the register files' power alone, chose the pitch:
+
+==============  ========  ========
+Strap pitch     VDD       VSS
+==============  ========  ========
+5.4 um (s3)     1.81%     1.37%
+1.08 um         0.32%     0.32%
+0.9 um          0.29%     0.29%
+0.675 um        0.25%     0.21%
+0.54 um         0.19%     0.19%
+==============  ========  ========
+
+Run b7 built the slice with this grid at four threads: placement and the clock tree were as in run b3, global routing had no overflow, and detailed routing ended with no violation (11,841, 1,822, 1,517, 15 and then none), in about 90 minutes. The supply pins in the LEF abstract grow from 21 to 93 rectangles a net, all on M5, so the top must be built again on these views.

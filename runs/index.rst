@@ -3,24 +3,33 @@ Runs
 
 Each row is one run that decided something. Slack is setup at SS in func mode with 35 ps of uncertainty, 5% OCV and 10% on the register files, in ps; hold is the worst of SS and FF. Dashes mark figures the run did not produce. Records: `synthesis_size.rst`, `placement.rst`.
 
-===  =========  =========  ==============  ========  =========  ======  ========  ====  ===========  ====================================================
-Run  Commit     Level      Stage           WNS       TNS        Hold    Overflow  DRC   Utilization  Notes
-===  =========  =========  ==============  ========  =========  ======  ========  ====  ===========  ====================================================
-s1   1f13069    fts_slice  synthesis       -         -          -       -         -     -            30,840 cells; 25,444 at 768 VOQs, 37,336 at 1,280
-p1   df0ba47    fts_slice  placement       -204.2    -          -       0         -     45.1%        scan feed-through only; core 114.3 x 95.6 um
-p1   df0ba47    fts_top    placement       -469.5    -          -       3,136     -     77.1%        test_mode, scan_en, allocator, reset pin, spine
-b1   (scratch)  fts_slice  final, routed   -195.3    -1,558     5.8     0         0     46.4%        feed-through only, flops met; 2 rail shorts to macros
-p2   aaf349f    fts_slice  stitched        +30.2     0          -8.0    0         -     51.2%        every mode, placement parasitics; hold before CTS
-b2   aaf349f    fts_slice  global route    +11.9     -          15.1    0         -     52.4%        to flops; run from the unstitched placement
-p3   bb11c05    fts_slice  stitched        +1.3      0          -7.8    0         -     51.2%        every mode; shift +891.7; rows cut beside the state macros
-b3   bb11c05    fts_slice  final, routed   +16.3     0          10.1    0         0     52.6%        37 min detailed route at 8 threads; runs/backend.rst
-s3   5791a41    fts_slice  sign-off        +16.3     0          10.1    0         0     52.6%        27 checks passed, ir failed (1.81%, limit 0.4%)
-t1   e59fadf    fts_slice  detailed route  +20.2     0          15.0    0         -     52.6%        1.08 um M5 straps; 2,999 router violations after three passes
-p4   bb11c05    fts_top    stitched        +0.6      -          -0.5    1,526     -     74.2%        spine 43.2 um, placement-time slice views
-p5   e59fadf    fts_top    stitched        -48.1     -          -0.6    292       -     71.0%        spine 54 um, routed slice's views; every mode
-b4   e59fadf    fts_top    clock tree      -83.9     -2,533.8   10.0    -         -     71.2%        AHB-Lite read path; stopped in detailed route
-b5   b8d896a    fts_top    final, routed   -32.0     -58.1      -7.1    0         0     71.3%        before the ECO stage; detailed route 2 h 10 min at 8 threads
-s5   6fb9801    fts_top    sign-off        -32.0     -          -2.9    0         0     71.3%        layout and timing checks; slack, clocks, electrical failed
-===  =========  =========  ==============  ========  =========  ======  ========  ====  ===========  ====================================================
+===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
+Run  Commit     Level      Stage           WNS       TNS        Hold    Overflow  DRC    Utilization  Notes
+===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
+s1   1f13069    fts_slice  synthesis       -         -          -       -         -      -            30,840 cells; 25,444 at 768 VOQs, 37,336 at 1,280
+p1   df0ba47    fts_slice  placement       -204.2    -          -       0         -      45.1%        scan feed-through only; core 114.3 x 95.6 um
+p1   df0ba47    fts_top    placement       -469.5    -          -       3,136     -      77.1%        test_mode, scan_en, allocator, reset pin, spine
+b1   (scratch)  fts_slice  final, routed   -195.3    -1,558     5.8     0         0      46.4%        feed-through only, flops met; 2 rail shorts to macros
+p2   aaf349f    fts_slice  stitched        +30.2     0          -8.0    0         -      51.2%        every mode, placement parasitics; hold before CTS
+b2   aaf349f    fts_slice  global route    +11.9     -          15.1    0         -      52.4%        to flops; run from the unstitched placement
+p3   bb11c05    fts_slice  stitched        +1.3      0          -7.8    0         -      51.2%        every mode; shift +891.7; rows cut beside the state macros
+b3   bb11c05    fts_slice  final, routed   +16.3     0          10.1    0         0      52.6%        37 min detailed route at 8 threads; runs/backend.rst
+s3   5791a41    fts_slice  sign-off        +16.3     0          10.1    0         0      52.6%        27 checks passed, ir failed (1.81%, limit 0.4%)
+t1   e59fadf    fts_slice  detailed route  +20.2     0          15.0    0         -      52.6%        1.08 um M5 straps; 2,999 router violations after three passes
+p4   bb11c05    fts_top    stitched        +0.6      -          -0.5    1,526     -      74.2%        spine 43.2 um, placement-time slice views
+p5   e59fadf    fts_top    stitched        -48.1     -          -0.6    292       -      71.0%        spine 54 um, routed slice's views; every mode
+b4   e59fadf    fts_top    clock tree      -83.9     -2,533.8   10.0    -         -      71.2%        AHB-Lite read path; stopped in detailed route
+b5   b8d896a    fts_top    final, routed   -32.0     -58.1      -7.1    0         0      71.3%        before the ECO stage; detailed route 2 h 10 min at 8 threads
+s5   6fb9801    fts_top    sign-off        -32.0     -          -2.9    0         0      71.3%        layout and timing checks; slack, clocks, electrical failed
+s6   0249a73    fts_top    sign-off        -32.0     -          -2.9    0         1,082  71.3%        every check on run b5; 23 passed, ir (7.35%) and drc failed
+b6   bf003e2    fts_top    final, ECO      0.0       0          1.5     0         0      71.3%        latches moved, 10 leaves split, 28 SLVT swaps; runs/backend.rst
+s7   253b969    fts_top    sign-off        0.0       0          4.9     0         -      71.3%        all but drc, mutants, coverage; routing and lvs failed (patches)
+s9   225ff03    fts_top    sign-off        0.0       0          4.9     0         -      71.3%        as s7 after the patch and GDS fixes; ir and electrical open
+i1   (scratch)  fts_top    ir trial        -         -          -       -         -      -            run b5 with pad-sized bumps: 7.28% VDD, 7.17% VSS
+i2   (scratch)  fts_top    ir trial        -         -          -       -         -      -            M8 and M9 2.0 um at 6.0 um pitch: 3.17%
+i3   (scratch)  fts_top    ir trial        -         -          -       -         -      -            M8 0.96 um at 2.92 um pitch, M9 as i2: 2.57%
+b7   225ff03    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        register files strapped at 0.54 um; 90 min route at 4 threads
+s8   225ff03    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        SIGNOFF PASS, 28 checks; ir 0.20% VDD, 0.22% VSS
+===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.

@@ -2,15 +2,32 @@ name,figure,value
 fts_slice,bench_cycles,25451
 fts_slice,bench_one_burst_picks_per_cycle,2
 fts_slice,bench_picks_per_cycle,2
-fts_slice,cell_area_um2,3939.22
+fts_slice,cell_area_um2,3939.57
 fts_slice,core_area_um2,10092.9
 fts_slice,die_area_um2,10311.9
 fts_slice,excepted_endpoints,0
 fts_slice,exceptions,8
-fts_slice,hold_slack_ns,0.010106
+fts_slice,hold_slack_ns,0.009188
 fts_slice,period_ns,1.111
-fts_slice,power_mw,41.8933
-fts_slice,setup_slack_ns,0.016328
+fts_slice,power_mw,41.8935
+fts_slice,setup_slack_ns,0.039289
 fts_slice,synth_cells,30834
 fts_slice,timed_endpoints,29500
-fts_slice,wire_length_um,174870
+fts_slice,wire_length_um,174947
+fts_top,bench_commands_per_cycle,8
+fts_top,bench_cycles,9431
+fts_top,bench_grant_to_command_cycles,18
+fts_top,bench_max_grant_to_command_cycles,18
+fts_top,cell_area_um2,6375.16
+fts_top,core_area_um2,124683
+fts_top,die_area_um2,125484
+fts_top,excepted_endpoints,1610
+fts_top,exceptions,17
+fts_top,hold_slack_ns,0.004928
+fts_top,max_delays_ns,1
+fts_top,period_ns,1.111
+fts_top,power_mw,351.345
+fts_top,setup_slack_ns,0
+fts_top,synth_cells,37436
+fts_top,timed_endpoints,69213
+fts_top,wire_length_um,674628
