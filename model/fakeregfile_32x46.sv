@@ -13,7 +13,6 @@ module fakeregfile_32x46 (
   logic [45:0] memory [0:31];
   int fault_row;
   int index;
-  int marked;
 
   initial begin
     index = fakeregfile_fault_pkg::claim_index();
@@ -21,10 +20,8 @@ module fakeregfile_32x46 (
     if ($test$plusargs("mbist_fault")) begin
       int target;
       void'($value$plusargs("mbist_fault=%d", target));
-      if (target == index) begin
-        fault_row = 5;
-        marked = fakeregfile_fault_pkg::mark_planted($sformatf("%m"));
-      end
+      if (target == index)
+        fault_row = fakeregfile_fault_pkg::plant($sformatf("%m"));
     end
   end
 

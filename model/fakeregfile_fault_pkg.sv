@@ -6,9 +6,10 @@ package fakeregfile_fault_pkg;
   // hierarchical name of the instance that holds the planted fault
   string planted = "";
 
-  function automatic int mark_planted(string name);
+  // records the instance and gives the row whose bit 0 sticks at 0
+  function automatic int plant(string name);
     planted = name;
-    return 1;
+    return 5;
   endfunction
 
   function automatic int claim_index();
