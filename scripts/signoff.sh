@@ -14,9 +14,11 @@ step slice_signoff signoff run signoff/fts_slice.toml --out build/signoff/fts_sl
 step top_signoff signoff run signoff/fts_top.toml --out build/signoff/fts_top -j 8
 
 # project checks
-for check in xcheck mbist-sim scan-sim flat-timing targets; do
+for check in xcheck mbist-sim scan-sim flat-timing; do
   step $check make -j 1 $check
 done
+step targets env TARGETS_TOP_SPEF=build/fts_top/final.spef TARGETS_SLICE_SPEF=build/fts_slice/final.spef \
+  make -j 1 targets
 step slice_chains make -j 1 check-chains CHAIN_LEVEL=fts_slice
 step top_chains make -j 1 check-chains CHAIN_LEVEL=fts_top
 step floorplan make -j 1 check-floorplan
