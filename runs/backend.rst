@@ -179,4 +179,4 @@ Strap pitch     VDD       VSS
 0.54 um         0.19%     0.19%
 ==============  ========  ========
 
-Run b7 built the slice with this grid at four threads: placement and the clock tree were as in run b3, global routing had no overflow, and detailed routing ended with no violation (11,841, 1,822, 1,517, 15 and then none), in about 90 minutes. The supply pins in the LEF abstract grow from 21 to 93 rectangles a net, all on M5, so the top must be built again on these views.
+Run b7 built the slice with this grid at four threads, in a worktree of commit 0249a73 with the grid change of commit 225ff03, so its GDS was written before the joined paths of commit ebd9d55 (its lvs passes): placement and the clock tree were as in run b3, global routing had no overflow, and detailed routing ended with no violation (11,841, 1,822, 1,517, 15 and then none), in about 90 minutes. The supply pins in the LEF abstract grow from 21 to 93 rectangles a net, all on M5, so the top must be built again on these views.

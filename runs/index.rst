@@ -28,7 +28,7 @@ s9   225ff03    fts_top    sign-off        0.0       0          4.9     0       
 i1   (scratch)  fts_top    ir trial        -         -          -       -         -      -            run b5 with pad-sized bumps: 7.28% VDD, 7.17% VSS
 i2   (scratch)  fts_top    ir trial        -         -          -       -         -      -            M8 and M9 2.0 um at 6.0 um pitch: 3.17%
 i3   (scratch)  fts_top    ir trial        -         -          -       -         -      -            M8 0.96 um at 2.92 um pitch, M9 as i2: 2.57%
-b7   225ff03    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        register files strapped at 0.54 um; 90 min route at 4 threads
+b7   (scratch)  fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        register files strapped at 0.54 um; 90 min route at 4 threads
 s8   225ff03    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        SIGNOFF PASS, 28 checks; ir 0.20% VDD, 0.22% VSS
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
