@@ -180,3 +180,8 @@ Strap pitch     VDD       VSS
 ==============  ========  ========
 
 Run b7 built the slice with this grid at four threads, in a worktree of commit 0249a73 with the grid change of commit 225ff03, so its GDS was written before the joined paths of commit ebd9d55 (its lvs passes): placement and the clock tree were as in run b3, global routing had no overflow, and detailed routing ended with no violation (11,841, 1,822, 1,517, 15 and then none), in about 90 minutes. The supply pins in the LEF abstract grow from 21 to 93 rectangles a net, all on M5, so the top must be built again on these views.
+
+Trial t2: a denser top mesh on the new slice
+--------------------------------------------
+
+Run t2 built the top from synthesis on the slice of run b7 with M8 straps of 0.6 um at 2.2 um pitch, so that the stack pads stay within M6.W.2's 0.64 um, and M9 straps of 2.0 um at 6.0 um pitch, spaced 1.0 um. pdngen removed 137 VSS stacks along y = 9.6 um (PDN-0195). Placement and the clock tree came out as in run b5: setup -11.8 ps and hold +10.0 ps at FF after the tree, with a mean register latency of 409 ps at SS. The stacks took 10% of M6's routing resources, and global routing still had overflow after 21 extra iterations, where run b5 had cleared it after 9, so the run was stopped there. The M8 pitch for the rebuild lies between this trial's 2.2 um, which global routing did not clear, and run i3's 2.92 um, which was judged for drop alone.
