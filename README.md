@@ -70,7 +70,7 @@ Closed: the specification, interface and review table; both Murphi models; the R
 Open, each with its figure in signoff/pending:
 
 * the top is built on the slice of run b3, and must be built again on the slice of run b7, whose supply pins changed; until then its levels check stays open;
-* the top's static drop, 7.35% against 2.0%: the check feeds each slice's power into its thin M5 supply pins along the slice's centre line, and trials on a copy of the layout reached 2.57% with M8 straps at 2.92 um; the slice's pins and the top's mesh are to be widened together in the rebuild;
+* the top's static drop, 7.35% against 2.0%: the check feeds each slice's power into its thin M5 supply pins along the slice's centre line, and trials on a copy of the layout reached 2.57% with M8 straps at 2.92 um, while a build on the new slice with M8 at 2.2 um (trial t2) did not clear global routing; the slice's pins and the top's mesh are to be widened together in the rebuild;
 * the top's drc: the M6 and M7 pads of the grid's M5 to M8 via stacks break M6.W.2 and V7.M7.EN.1, and the 1.6 um mesh straps stand 0.4 um apart where 1.0 um is asked (a rule that stock blocks break too);
 * 13 pins of the top with slews up to 0.343 ns at SS, left by the ECO stage's repair;
 * flat timing: the slices' timing views carry no slew limit on their inputs, so long top nets reach them with slews up to 1.4 ns that neither level's sign-off sees (below);
