@@ -28,37 +28,28 @@ build/%/7_cts.odb: build/%/7_cts.hash
 	$(call openroad,$*,$(CTS_INPUT_$*),flow/cts.tcl,7_cts)
 
 # global and detailed route
-build/%/8_route.hash: build/%/7_cts.odb $$(VIEWS_$$*) $(BACKEND_SCRIPTS) flow/route.tcl $$(SDC_$$*) FORCE
+build/%/8_route.hash: build/%/7_cts.odb $$(VIEWS_$$*) $(BACKEND_SCRIPTS) flow/route.tcl $$(wildcard flow/$$*/route_edits.tcl) \
+    $$(SDC_$$*) FORCE
 	$(call stamp,)
 
 build/%/8_route.odb: private NUM_CORES := $(BACKEND_CORES)
 build/%/8_route.odb: build/%/8_route.hash
 	$(call openroad,$*,build/$*/7_cts.odb,flow/route.tcl,8_route)
 
-# scripted ECO on the routed top
-.PRECIOUS: build/fts_top/9_eco.hash build/fts_top/9_eco.odb
-build/fts_top/9_eco.hash: build/fts_top/8_route.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) \
-    flow/fts_top/eco.tcl $(SDC_fts_top) FORCE
-	$(call stamp,)
-
-build/fts_top/9_eco.odb: private NUM_CORES := $(BACKEND_CORES)
-build/fts_top/9_eco.odb: build/fts_top/9_eco.hash
-	$(call openroad,fts_top,build/fts_top/8_route.odb,flow/fts_top/eco.tcl,9_eco)
-
-# threshold-voltage swaps on the routed top, which leave the routing as it is
-.PRECIOUS: build/fts_top/10_swap.hash build/fts_top/10_swap.odb
-build/fts_top/10_swap.hash: build/fts_top/9_eco.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) \
+# scripted ECO on the routed top: threshold-voltage swaps, which leave the routing as it is
+.PRECIOUS: build/fts_top/9_swap.hash build/fts_top/9_swap.odb
+build/fts_top/9_swap.hash: build/fts_top/8_route.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) \
     flow/extract.tcl flow/fts_top/swap.tcl $(SDC_fts_top) FORCE
 	$(call stamp,)
 
-build/fts_top/10_swap.odb: private NUM_CORES := $(BACKEND_CORES)
-build/fts_top/10_swap.odb: build/fts_top/10_swap.hash
-	$(call openroad,fts_top,build/fts_top/9_eco.odb,flow/extract.tcl,10_swap_extract,SPEF_OUT=build/fts_top/10_swap_input.spef)
-	$(call openroad,fts_top,build/fts_top/9_eco.odb,flow/fts_top/swap.tcl,10_swap)
+build/fts_top/9_swap.odb: private NUM_CORES := $(BACKEND_CORES)
+build/fts_top/9_swap.odb: build/fts_top/9_swap.hash
+	$(call openroad,fts_top,build/fts_top/8_route.odb,flow/extract.tcl,9_swap_extract,SPEF_OUT=build/fts_top/9_swap_input.spef)
+	$(call openroad,fts_top,build/fts_top/8_route.odb,flow/fts_top/swap.tcl,9_swap)
 
 # fill, netlist, DEF, GDS and parasitics
 FINAL_INPUT_fts_slice := build/fts_slice/8_route.odb
-FINAL_INPUT_fts_top := build/fts_top/10_swap.odb
+FINAL_INPUT_fts_top := build/fts_top/9_swap.odb
 
 build/%/final.hash: $$(FINAL_INPUT_$$*) $$(VIEWS_$$*) $(BACKEND_SCRIPTS) flow/finish.tcl $$(SDC_$$*) $$(MACRO_GDS_$$*) FORCE
 	$(call stamp,)

@@ -26,6 +26,13 @@ if {$status} {
 estimate_parasitics -global_routing
 stage_report 8_grt_initial [list [list overflow "$overflow (global route)"]]
 
+# the level's own edits on the global routes, ahead of the repair
+set edits $::env(FLOW_DIR)/$design/route_edits.tcl
+if {[file exists $edits]} {
+  source $edits
+  estimate_parasitics -global_routing
+}
+
 # repair on global route parasitics
 # Extracted wires load more than the global route's estimate, so slew and capacitance are
 # repaired with a margin.

@@ -21,12 +21,21 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # power grid
+# M5 straps over the top's rows; M8 straps in VSS and VDD pairs, one pair centred on each slice
+# row's centre line and the rest at the pitch nearest the target that keeps both rows' pairs on
+# it; M9 straps in pairs over the whole die. Spacing on M8 and M9 is the deck's 1.0 um for wide
+# wires, and 2.0 um is their widest. The via stacks from M5 to M8 take at most six rows of
+# cuts, so that their M6 pads stay within the 0.64 um that M6 allows.
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set mesh_width 1.6
-set mesh_spacing 0.4
-set mesh_pitch 10.8
+set mesh8_width 2.0
+set mesh8_spacing 1.0
+set mesh8_target_pitch 6.1
+set mesh9_width 2.0
+set mesh9_spacing 1.0
+set mesh9_pitch 6.0
+set stack_rows 6
 
 # placement
 set place_density 0.45

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # They are extracted in a session of their own, because extraction drops the router's
 # patches from the database that this stage writes.
 foreach corner $corners {
-  read_spef -corner $corner $build/10_swap_input.spef
+  read_spef -corner $corner $build/9_swap_input.spef
 }
 
 # Threshold-voltage swaps keep each cell's footprint and pins, so the routing stays as it
@@ -145,6 +145,6 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -fields {slew cap} -digits 1
 
-write_db $build/10_swap.odb
-stage_report 10_swap [list [list swaps "$to_fast to SLVT, $to_slow slower"] \
+write_db $build/9_swap.odb
+stage_report 9_swap [list [list swaps "$to_fast to SLVT, $to_slow slower"] \
   [list missing "$setup_left setup, $hold_left hold"]]

@@ -1,18 +1,7 @@
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/$design/settings.tcl
-source $::env(FLOW_DIR)/$design/settings_backend.tcl
-source $::env(FLOW_DIR)/stage_report.tcl
-
-set block [ord::get_db_block]
+# The top's own edits on the global routes, sourced by flow/route.tcl ahead of its repair, so
+# that detailed routing takes them in its single run: the lockup latches beside the slices,
+# clock leaves split by their slew on the global routes, and the repair of test_mode.
 set dbu [$block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# the routed design's global routes, so that only changed nets are routed again
 global_route -start_incremental
 
 proc plain {name} {
@@ -43,7 +32,6 @@ proc input_iterm {inst} {
 # slew at SS). Each latch moves to that input, the buffers on its output go, and its clock
 # comes from the leaf net of the nearest register there, so the long wire is on the latch's
 # input, a full-cycle path that runs along the spine where repair can buffer it.
-set touched {}
 set moved {}
 foreach inst [$block getInsts] {
   if {![regexp {^g_scan\[\d+\]\.u_lockup\.u_latch$} [plain [$inst getName]]]} {
@@ -84,7 +72,6 @@ foreach inst [$block getInsts] {
   foreach buffer $removed {
     odb::dbInst_destroy $buffer
   }
-  lappend touched $net
 
   # beside the slice's scan input, inside the spine
   lassign [$load getAvgXY] found pin_x pin_y
@@ -98,7 +85,6 @@ foreach inst [$block getInsts] {
   $inst setLocation $pin_x $y
   $inst setPlacementStatus PLACED
   lappend moved $inst
-  lappend touched [[input_iterm $inst] getNet]
 
   # the clock of the nearest register
   set nearest ""
@@ -117,10 +103,8 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend touched [$iterm getNet]
       $iterm disconnect
       $iterm connect [$nearest getNet]
-      lappend touched [$nearest getNet]
     }
   }
   puts [format "%s: %d buffers removed, moved to %.1f %.1f, clock from %s" [plain [$inst getName]] \
@@ -128,6 +112,28 @@ foreach inst [$block getInsts] {
 }
 if {[llength $moved] != 8} {
   error "moved [llength $moved] lockup latches, expected 8"
+}
+
+# a clock buffer whose last sink was a moved latch drives nothing now, and goes
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && [llength [$net getBTerms]] == 0} {
+    puts "[$inst getName]: drives nothing, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
 }
 
 # legalize the moved latches alone
@@ -204,13 +210,10 @@ foreach driver [get_cells -quiet clkbuf_leaf_*] {
     set mterm [$iterm getMTerm]
     if {[$iterm isInputSignal]} {
       [$twin findITerm [$mterm getName]] connect [$iterm getNet]
-      lappend touched [$iterm getNet]
     } elseif {[$iterm isOutputSignal]} {
       [$twin findITerm [$mterm getName]] connect $twin_net
-      lappend touched [$iterm getNet]
     }
   }
-  lappend touched $twin_net
   $twin setLocation $cx $cy
   $twin setPlacementStatus PLACED
   lappend moved $twin
@@ -235,43 +238,15 @@ foreach inst $locked {
 global_connect
 
 # repair of the latches' new input wires and of test_mode
-# Only slew and capacitance are repaired, which buffers long nets and leaves the rest of the
-# routed design as it is. Every net on a new or resized cell is routed again.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Only slew and capacitance are repaired here; the stage's own repair follows.
 # The flow SDC holds test_mode constant, which keeps repair off its net, so the hold is
 # lifted here and the net gets the buffers its length needs (its slew was 2.4 ns at SS).
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend touched [$iterm getNet]
-      }
-    }
-  }
-}
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 global_connect
 
-set destroyed 0
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "$destroyed nets routed again"
-global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
-detailed_route -output_drc $build/9_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set violations [drt::detailed_route_num_drvs]
-
-global_connect
-write_db $build/9_eco.odb
-stage_report 9_eco [list [list violations "$violations (detailed route)"]]
+global_route -end_incremental -congestion_report_file $build/8_edits_congestion.rpt
