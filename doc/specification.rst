@@ -160,6 +160,34 @@ Power
 
 Bumps stand on a 50 um grid with VDD and VSS alternating as a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal and each feeds 5,000 um2. Static drop is linear in current, so 3% at 1.25 times the sustained full-load power is 2.4% at the workload's power. The slice's grid, fed over its M5 straps, gets 0.4%, and the top's grid, from the bumps to the slices' M5 pins and the top's cells, gets 2.0%. The top's M8 and M9 straps are wider and denser than stock, and the bumps are modelled at their pad size. The macros count 1.1 mW per 128 x 64 and 0.5 mW per 32 x 46 (estimates).
 
+The top's grid has three layers of straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VSS and VDD pair (um)
+     - Placement
+   * - M5
+     - upright
+     - 0.12
+     - 5.4
+     - over the top's rows, with rails on M1 and M2
+   * - M8
+     - across
+     - 2.0
+     - 6.12
+     - one pair centred on each slice row's centre line, the rest at the pitch that fits 24 pairs between the two lines
+   * - M9
+     - upright
+     - 2.0
+     - 6.0
+     - over the whole die
+
+Straps on M8 and M9 stand 1.0 um apart, the deck's spacing for wide wires. Via stacks join M8 to the top's M5 straps and to the slices' M5 supply pins wherever they cross, with at most six rows of cuts, so that their M6 pads stay within 0.64 um. Sign-off's drop analysis draws a slice's current from its M5 pins along the slice's centre line, so the pair there carries each slice's current, and the other pairs feed the pins along their length. Each bump feeds every M9 strap of its rail under its 16 um pad.
+
 Timing
 ------
 

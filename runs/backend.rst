@@ -185,3 +185,30 @@ Trial t2: a denser top mesh on the new slice
 --------------------------------------------
 
 Run t2 built the top from synthesis on the slice of run b7 with M8 straps of 0.6 um at 2.2 um pitch, so that the stack pads stay within M6.W.2's 0.64 um, and M9 straps of 2.0 um at 6.0 um pitch, spaced 1.0 um. pdngen removed 137 VSS stacks along y = 9.6 um (PDN-0195). Placement and the clock tree came out as in run b5: setup -11.8 ps and hold +10.0 ps at FF after the tree, with a mean register latency of 409 ps at SS. The stacks took 10% of M6's routing resources, and global routing still had overflow after 21 extra iterations, where run b5 had cleared it after 9, so the run was stopped there. The M8 pitch for the rebuild lies between this trial's 2.2 um, which global routing did not clear, and run i3's 2.92 um, which was judged for drop alone.
+
+The top's grid on the slice's centre lines
+------------------------------------------
+
+The drop analysis of run s6 showed where the 7.17% came from. OpenROAD's solver draws a hardened block's current from the block's M5 supply pins at one node a pin, on the block's centre line, while the slice's own analysis holds those pins at the supply over their full length. Each of run b5's old slice pins carried about 2.9 mA from the nearest M8 crossing, up to 7.2 um away, to that line, so the 0.12 um pins alone took about 20 mV.
+
+Trials i4 to i7 each rebuilt the grid on trial t2's clock-tree database with pdngen and ran the solver with the power of run s9's instances and the bump sources of the new scripts/bumps.py, which feeds every M9 strap of a bump's rail under its 16 um pad. Every trial put a VSS and VDD pair of M8 straps on each slice row's centre line (55.62 and 202.5 um), at a pitch that fits a whole number of pairs between the two lines. These are scratch figures from the solver alone, not sign-off runs:
+
+=====  ===============  ==========  ==========  =======  =======
+Trial  M8 width (um)    M8 pitch    Stack rows  VDD      VSS
+=====  ===============  ==========  ==========  =======  =======
+i4     0.6              7.34        all         2.47%    2.65%
+i5     0.6              9.79        all         2.74%    2.90%
+i6     2.0              7.34        6           1.71%    -
+i7     2.0              6.12        6           1.58%    -
+=====  ===============  ==========  ==========  =======  =======
+
+With the centre lines fed directly, the rest of the drop lies in the M9 straps under each bump and in spreading the current sideways on M8, so wide M8 straps helped more than a denser pitch. M9 is at the densest the deck allows for 2.0 um straps (2.0 um wide, 1.0 um apart). The stacks from M5 to M8 take at most six rows of cuts (pdngen's -max_rows), so their M6 and M7 pads are 0.42 um tall, within M6.W.2's 0.64 um, where run b5's 1.6 um straps drew pads 1.54 um tall. That also blocks fewer M6 tracks per strap than run b5 did, although there are almost twice as many stacks. The top uses trial i7's grid (commit 33890b2).
+
+The kit's deck, run on four 20 to 32 um windows of the new top's grid stage (the spine at x 230 to 262 um, a slice's east register files at the centre line, a slice's north edge and a south slice's centre line), found no M6.W.2, V7.M7.EN.1 or other marker outside the via enclosure rules (V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2) that stock blocks break too. This probe is not sign-off's drc.
+
+Edits on the global routes instead of an ECO route
+--------------------------------------------------
+
+Run b6's ECO stage moved the lockup latches, split ten clock leaves and repaired test_mode on the routed top, and its second detailed route took 1 h 57 min over the whole die before it ended with STA-2203. These edits need only the global routes, so flow/fts_top/route_edits.tcl now makes them inside the route stage, between global routing and the stage's repair, and detailed routing runs once. A clock buffer left without sinks by the latch moves is removed there (run b6 kept clkbuf_leaf_125). The ECO stage on the routed database is now the swap stage alone (9_swap), which changes no wire.
+
+The change to flow/route.tcl adds a step only where a level has a route_edits.tcl, so the slice's routed database of run b7 was kept: its route stamp was moved to the new script by hand rather than routing the slice again.

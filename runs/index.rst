@@ -31,6 +31,11 @@ i3   (scratch)  fts_top    ir trial        -         -          -       -       
 b7   (scratch)  fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        register files strapped at 0.54 um; 90 min route at 4 threads
 s8   225ff03    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        SIGNOFF PASS, 28 checks; ir 0.20% VDD, 0.22% VSS
 t2   (scratch)  fts_top    global route    -11.8     -          10.0    >0        -      71.3%        slice of b7; M8 0.6 um at 2.2 um; overflow left after 21 extra iterations
+i4   (scratch)  fts_top    ir trial        -         -          -       -         -      -            t2's tree, M8 0.6 um at 7.34 um on the slice centre lines: 2.47% VDD, 2.65% VSS
+i5   (scratch)  fts_top    ir trial        -         -          -       -         -      -            as i4 with M8 at 9.79 um: 2.74% VDD, 2.90% VSS
+i6   (scratch)  fts_top    ir trial        -         -          -       -         -      -            M8 2.0 um at 7.34 um, stacks of six rows: 1.71% VDD
+i7   (scratch)  fts_top    ir trial        -         -          -       -         -      -            M8 2.0 um at 6.12 um, stacks of six rows: 1.58% VDD; taken
+s10  33890b2    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        run b7 with the joined-path GDS and slewed views; SIGNOFF PASS, 29 checks
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.

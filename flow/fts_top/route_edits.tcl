@@ -1,6 +1,6 @@
 # The top's own edits on the global routes, sourced by flow/route.tcl ahead of its repair, so
-# that detailed routing takes them in its single run: the lockup latches beside the slices,
-# clock leaves split by their slew on the global routes, and the repair of test_mode.
+# that detailed routing takes them in its single run: the lockup latches and tie cells beside
+# the slices, clock leaves split by their slew on the global routes, and the repair of test_mode.
 set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
 
@@ -15,6 +15,18 @@ proc output_net {inst} {
     }
   }
   return NULL
+}
+
+# a spot 2 um from a slice pin, in the spine that the pin faces
+proc beside_pin {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set slice_box [[$iterm getInst] getBBox]
+  set step [expr {round(2.0 * $dbu)}]
+  if {$pin_y < ([$slice_box yMin] + [$slice_box yMax]) / 2} {
+    return [list $pin_x [expr {$pin_y - $step}]]
+  }
+  return [list $pin_x [expr {$pin_y + $step}]]
 }
 
 proc input_iterm {inst} {
@@ -74,14 +86,7 @@ foreach inst [$block getInsts] {
   }
 
   # beside the slice's scan input, inside the spine
-  lassign [$load getAvgXY] found pin_x pin_y
-  set slice_box [[$load getInst] getBBox]
-  set step [expr {round(2.0 * $dbu)}]
-  if {$pin_y < ([$slice_box yMin] + [$slice_box yMax]) / 2} {
-    set y [expr {$pin_y - $step}]
-  } else {
-    set y [expr {$pin_y + $step}]
-  }
+  lassign [beside_pin $load] pin_x y
   $inst setLocation $pin_x $y
   $inst setPlacementStatus PLACED
   lappend moved $inst
@@ -114,6 +119,43 @@ if {[llength $moved] != 8} {
   error "moved [llength $moved] lockup latches, expected 8"
 }
 
+# tie cells beside the slices
+# Each slice's slice_id pins have a tie cell of their own, which placement left in the top row,
+# up to 150 um from the pin, with edges of up to 190 ps at the pin on the global routes, where
+# the slice's views allow 100 ps. Each such tie cell moves beside its pin.
+set ties 0
+foreach slice [$block getInsts] {
+  if {![[$slice getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        lappend drivers [$other getInst]
+      }
+    }
+    if {[llength $drivers] == 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 2} {
+      puts "[$net getName]: its tie cell drives other pins too, and stays"
+      continue
+    }
+    set tie [lindex $drivers 0]
+    lassign [beside_pin $iterm] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend moved $tie
+    incr ties
+  }
+}
+puts "$ties tie cells moved beside the slices"
+
 # a clock buffer whose last sink was a moved latch drives nothing now, and goes
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -136,7 +178,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# legalize the moved latches alone
+# legalize the moved cells alone
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
