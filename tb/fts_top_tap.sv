@@ -13,6 +13,7 @@ module fts_top_tap (
 
   // sampled one picosecond ahead of each rising tck
   logic sample;
+  int edges;
 
   initial begin
     tck = 1'b0;
@@ -20,6 +21,7 @@ module fts_top_tap (
     tdi = 1'b0;
     trst_n = 1'b1;
     sample = 1'b0;
+    edges = 0;
 
     #3.217;
     forever begin
@@ -30,6 +32,9 @@ module fts_top_tap (
       sample = 1'b0;
     end
   end
+
+  always @(posedge tck)
+    edges++;
 
   task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
@@ -85,6 +90,33 @@ module fts_top_tap (
       data_out[index] = bit_out;
     end
     step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Capture-DR and one shift every five cycles, until the first bit out is 0. Gives the edges that
+  // captured the last 1 and the first 0, and ends in Run-Test/Idle.
+  task automatic poll_low(input int limit, output int high_edge, output int low_edge);
+    logic bit_out;
+    logic first_bit;
+    int capture_edge;
+    high_edge = -1;
+    low_edge = -1;
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    for (int pass = 0; pass < limit; pass++) begin
+      step(1'b0, 1'b0, bit_out);
+      capture_edge = edges + 1;
+      step(1'b1, 1'b0, first_bit);
+      if (first_bit)
+        high_edge = capture_edge;
+      else
+        low_edge = capture_edge;
+      step(1'b1, 1'b0, bit_out);
+      if (!first_bit || pass == limit - 1)
+        break;
+      step(1'b1, 1'b0, bit_out);
+      step(1'b0, 1'b0, bit_out);
+    end
     step(1'b0, 1'b0, bit_out);
   endtask
 

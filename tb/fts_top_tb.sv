@@ -170,6 +170,12 @@ module fts_top_tb;
   int feed_pointer_enq;
   int feed_pointer_crd;
 
+  // a command held at its link, and whether link 7 has since taken one of the seven numbers before it
+  int held_link;
+  int held_slice;
+  int held_seq;
+  logic earlier_taken;
+
   // pick order of directed cases, per slice in sequence order
   logic order_on;
   int slot_seen [SLICES][SEQ_MOD];
@@ -531,6 +537,9 @@ module fts_top_tb;
     slice_count[slice]++;
     if (slot_state[slice][burst.seq] == 2'd1 && slot_command[slice][burst.seq] == bits)
       slot_state[slice][burst.seq] = 2'd2;
+    if (held_link >= 0 && link == LINKS - 1 && slice == held_slice && int'(burst.seq) < held_seq &&
+        int'(burst.seq) >= held_seq - 7)
+      earlier_taken = 1'b1;
     while (slot_state[slice][base[slice] % SEQ_MOD] == 2'd2) begin
       command_in_order(slot_command[slice][base[slice] % SEQ_MOD]);
       if (order_on) begin
@@ -1493,7 +1502,68 @@ module fts_top_tb;
       search_order(spread, 3, "one VOQ per group");
       $display("search order in every macro of every slice: %0d cycles", cycle - start_cycle);
     end
+    macro_pairs(1);
     check_counters();
+  endtask
+
+  // Both contexts of one slice over the VOQs of two state macros, with links to spare, so that every pick
+  // shows at the command ports. An update on one of the two macros takes its slot for one cycle, so the
+  // slice makes one pick fewer for each update and two picks in every other cycle.
+  task automatic macro_pairs(input int slice);
+    int pairs [6][3];
+    int voqs [8];
+    int idle_voq [STATE_MACROS];
+    int updates;
+    int counted;
+    int start_cycle;
+    int commands;
+    int expected;
+
+    // two macros and the macros that take updates, one bit each
+    pairs = '{'{0, 2, 4'b0101}, '{1, 3, 4'b1010}, '{0, 3, 4'b0001}, '{0, 1, 4'b0010}, '{1, 2, 4'b0100},
+              '{2, 3, 4'b1000}};
+    links_all(LINK_READY, 100);
+    for (int pair = 0; pair < 6; pair++) begin
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_MAX0, 32'd1);
+      reg_write(REG_MAX1, 32'd1);
+      for (int index = 0; index < 8; index++) begin
+        voqs[index] = global_voq(slice, STATE_MACROS * (200 + 8 * pair + index / 2) + pairs[pair][index % 2]);
+        voq_enable(voqs[index]);
+        send_grant(index % CRD_PORTS, voqs[index], 12);
+        send_report(index % ENQ_PORTS, voqs[index], 16 * 160);
+      end
+      for (int macro = 0; macro < STATE_MACROS; macro++)
+        idle_voq[macro] = global_voq(slice, STATE_MACROS * (244 + pair) + macro);
+      wait_inputs(400);
+      repeat (40)
+        @(posedge fabric_clk);
+      reg_write(REG_CTRL, 32'h1);
+      repeat (40)
+        @(posedge fabric_clk);
+
+      // grants to VOQs that stay disabled, spaced so that each meets the picks alone
+      counted = slice_count[slice];
+      start_cycle = cycle;
+      updates = 0;
+      for (int round = 0; round < 20; round++)
+        for (int macro = 0; macro < STATE_MACROS; macro++)
+          if (pairs[pair][2][macro]) begin
+            send_grant(round % CRD_PORTS, idle_voq[macro], 1);
+            updates++;
+            repeat (random_range(9, 14))
+              @(posedge fabric_clk);
+          end
+      repeat (30)
+        @(posedge fabric_clk);
+      commands = slice_count[slice] - counted;
+      expected = 2 * (cycle - start_cycle) - updates;
+      $display("slice %0d over macros %0d and %0d: %0d commands in %0d cycles with %0d updates, %0d expected", slice,
+               pairs[pair][0], pairs[pair][1], commands, cycle - start_cycle, updates, expected);
+      check(commands >= expected - 2, $sformatf("slice %0d over macros %0d and %0d lost %0d picks beside its %0d updates",
+                                                slice, pairs[pair][0], pairs[pair][1], expected - commands, updates));
+      wait_quiet(4000);
+    end
   endtask
 
   task automatic test_latency();
@@ -1575,8 +1645,61 @@ module fts_top_tb;
     $display("FIGURE grant_to_command_cycles %0d", worst);
     $display("FIGURE max_grant_to_command_cycles %0d", worst);
     check(worst <= 20, $sformatf("grant to command takes %0d cycles, above 20", worst));
+    row_pairs();
     check_used();
     check_counters();
+  endtask
+
+  // The two VOQs of one row, one made eligible and the other then given a grant that leaves it not
+  // eligible. The eligible one must still be served once CTRL.ENABLE rises. Each VOQ of a pair takes
+  // each part in turn.
+  task automatic row_pairs();
+    int pairs [6][2];
+    int eligible_voq [6];
+    int other_voq [6];
+    int waited;
+    logic pending;
+    pairs = '{'{0, 0}, '{1, 9}, '{2, 442}, '{3, 817}, '{4, 515}, '{5, 1018}};
+    reg_write(REG_MAX0, 32'd64);
+    reg_write(REG_MAX1, 32'd64);
+    for (int turn = 0; turn < 2; turn++) begin
+      reg_write(REG_CTRL, 32'h0);
+
+      // local VOQs l and l + STATE_MACROS share a row when l / STATE_MACROS is even
+      for (int index = 0; index < 6; index++) begin
+        eligible_voq[index] = global_voq(pairs[index][0], pairs[index][1] + (turn == 0 ? STATE_MACROS : 0));
+        other_voq[index] = global_voq(pairs[index][0], pairs[index][1] + (turn == 0 ? 0 : STATE_MACROS));
+        voq_enable(eligible_voq[index]);
+        send_report(index % ENQ_PORTS, eligible_voq[index], 16 * (4 + index));
+        send_grant(index % CRD_PORTS, eligible_voq[index], 1);
+      end
+      wait_inputs(400);
+      repeat (40)
+        @(posedge fabric_clk);
+      for (int index = 0; index < 6; index++)
+        send_grant(index % CRD_PORTS, other_voq[index], 1);
+      wait_inputs(400);
+      repeat (40)
+        @(posedge fabric_clk);
+      for (int index = 0; index < 6; index++) begin
+        exact[eligible_voq[index]] = 1'b1;
+        first_seen[eligible_voq[index]] = -1;
+      end
+      reg_write(REG_CTRL, 32'h1);
+      waited = 0;
+      do begin
+        @(posedge fabric_clk);
+        waited++;
+        pending = 1'b0;
+        for (int index = 0; index < 6; index++)
+          pending |= first_seen[eligible_voq[index]] < 0;
+      end while (pending && waited < 200);
+      for (int index = 0; index < 6; index++)
+        check(first_seen[eligible_voq[index]] >= 0,
+              $sformatf("VOQ %0d has no command 200 cycles after CTRL.ENABLE rose, after a grant to VOQ %0d of its row",
+                        eligible_voq[index], other_voq[index]));
+      wait_quiet(4000);
+    end
   endtask
 
   task automatic test_sequence();
@@ -1623,8 +1746,71 @@ module fts_top_tb;
       @(posedge fabric_clk);
     feed_stop();
     wait_quiet(20000);
+    held_numbers();
     check_used();
     check_counters();
+  endtask
+
+  // Context 0 of slice 3 alone, on slow links, so that its commands spread over all eight. Its command
+  // numbered 127 is held at its link, and once link 7 has taken one of the seven numbers before it, the
+  // hold lasts until the slice has had time to fill its window.
+  task automatic held_numbers();
+    int caught;
+    int waited;
+    int widest;
+    int tried;
+    burst_t burst;
+    feed_list.delete();
+    for (int index = 0; index < list_length; index++)
+      feed_list.push_back(global_voq(3, spread_locals[index]));
+    reg_write(REG_MAX0, 32'd2);
+    reg_write(REG_MAX1, 32'd0);
+    links_all(LINK_RANDOM, 12);
+    feed_start(48, 768);
+    caught = 0;
+    widest = 0;
+    tried = -1;
+    for (int attempt = 0; attempt < 40 && caught < 3; attempt++) begin
+      held_slice = 3;
+      waited = 0;
+      while (held_link < 0 && waited < 1000) begin
+        @(posedge fabric_clk);
+        waited++;
+        for (int link = 0; link < LINKS - 1; link++) begin
+          burst = burst_unpack(shown_command[link]);
+          if (held_link < 0 && shown[link] && int'(burst.voq) % SLICES == held_slice && burst.seq == SEQ_MOD - 1 &&
+              shown_cycle[link] != tried) begin
+            tried = shown_cycle[link];
+            held_seq = int'(burst.seq);
+            earlier_taken = 1'b0;
+            held_link = link;
+            link_mode[link] = LINK_STALL;
+            cmd_ready_next[link] = 1'b0;
+          end
+        end
+      end
+      if (held_link < 0)
+        break;
+      repeat (60)
+        @(posedge fabric_clk);
+      if (earlier_taken) begin
+        caught++;
+        span_max[held_slice] = 0;
+        repeat (400)
+          @(posedge fabric_clk);
+        $display("slice %0d sequence %0d held at cmd%0d after link 7 took one before it: widest outstanding span %0d",
+                 held_slice, held_seq, held_link, span_max[held_slice] + 1);
+        if (span_max[held_slice] > widest)
+          widest = span_max[held_slice];
+      end
+      link_mode[held_link] = LINK_RANDOM;
+      held_link = -1;
+    end
+    check(caught == 3, $sformatf("bench: link 7 took a number just before a held command in %0d holds, 3 wanted", caught));
+    check(widest >= SEQ_WINDOW - 16, "bench: no hold let slice 3 fill its window");
+    feed_stop();
+    links_all(LINK_READY, 100);
+    wait_quiet(20000);
   endtask
 
   // an entry as written to VOQ_DATA
@@ -2293,6 +2479,7 @@ module fts_top_tb;
             $sformatf("run stopped by Test-Logic-Reset shows BUSY %0b DONE %0b", status[0], status[1]));
       mbist_start(1'b0, previous);
       check(previous == 1'b0, "Test-Logic-Reset did not clear START");
+      mbist_stop_sweep();
       quiet_expected = 1'b0;
       fabric_reset(10);
       wait_ready(400);
@@ -2302,6 +2489,65 @@ module fts_top_tb;
       check_used();
       check_counters();
     end
+  endtask
+
+  // Runs stopped by START 0 at tck edges around the end of a run, found from a whole run polled for
+  // BUSY. A stop in the edge where the run ends leaves DONE and FAIL at 0, and one an edge later finds it done.
+  task automatic mbist_stop_sweep();
+    logic [TAP_BITS-1:0] data_out;
+    logic [STATUS_W-1:0] status;
+    logic [3:0] captured;
+    logic previous;
+    int start_edge;
+    int stop_edge;
+    int high_edge;
+    int low_edge;
+    int last_stopped;
+    int first_done;
+
+    // a whole run, polled
+    if (tap_instruction != IR_MBIST_CTRL)
+      tap_ir(IR_MBIST_CTRL);
+    tap.scan_dr(1, TAP_BITS'(1), data_out);
+    start_edge = tap.edges + 1;
+    tap.scan_ir(IR_MBIST_STATUS, captured);
+    check(captured == 4'b0001, $sformatf("IR capture 0b%04b, expected 0b0001", captured));
+    tap_instruction = IR_MBIST_STATUS;
+    tap.poll_low(400, high_edge, low_edge);
+    check(high_edge > 0 && low_edge > 0, "BUSY not seen to fall in a polled MBIST run");
+    mbist_status(status);
+    check(!status[0] && status[1] && status[STATUS_W-1:3] != '0,
+          $sformatf("polled run with a planted fault ends with BUSY %0b DONE %0b FAIL 0x%0h", status[0], status[1],
+                    status[STATUS_W-1:3]));
+    mbist_start(1'b0, previous);
+
+    last_stopped = -1;
+    first_done = -1;
+    high_edge -= start_edge;
+    low_edge -= start_edge;
+    for (int offset = high_edge; offset <= low_edge + 2 && first_done < 0; offset++) begin
+      if (tap_instruction != IR_MBIST_CTRL)
+        tap_ir(IR_MBIST_CTRL);
+      tap.scan_dr(1, TAP_BITS'(1), data_out);
+      start_edge = tap.edges + 1;
+      tap.idle(offset - 6);
+      tap.scan_dr(1, '0, data_out);
+      stop_edge = tap.edges + 1;
+      check(stop_edge - start_edge == offset, "bench: the stop missed its tck edge");
+      mbist_status(status);
+      $display("MBIST run stopped %0d tck edges after its start: BUSY %0b DONE %0b FAIL 0x%0h", offset, status[0],
+               status[1], status[STATUS_W-1:3]);
+      check(!status[0], "BUSY still set after START 0");
+      if (status[1]) begin
+        first_done = offset;
+      end
+      else begin
+        last_stopped = offset;
+        check(status[STATUS_W-1:3] == '0, $sformatf("run stopped %0d tck edges after its start shows FAIL 0x%0h without DONE",
+                                                    offset, status[STATUS_W-1:3]));
+      end
+    end
+    check(last_stopped >= 0 && first_done == last_stopped + 1, "bench: the stops did not straddle the end of the run");
   endtask
 
   // main
@@ -2322,6 +2568,10 @@ module fts_top_tb;
     window_cycles = 0;
     window_commands = 0;
     order_on = 1'b0;
+    held_link = -1;
+    held_slice = -1;
+    held_seq = 0;
+    earlier_taken = 1'b0;
     command_cycle = 0;
     feed_on = 1'b0;
     feed_heavy = 1'b0;
