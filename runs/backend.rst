@@ -212,3 +212,22 @@ Edits on the global routes instead of an ECO route
 Run b6's ECO stage moved the lockup latches, split ten clock leaves and repaired test_mode on the routed top, and its second detailed route took 1 h 57 min over the whole die before it ended with STA-2203. These edits need only the global routes, so flow/fts_top/route_edits.tcl now makes them inside the route stage, between global routing and the stage's repair, and detailed routing runs once. A clock buffer left without sinks by the latch moves is removed there (run b6 kept clkbuf_leaf_125). The ECO stage on the routed database is now the swap stage alone (9_swap), which changes no wire.
 
 The change to flow/route.tcl adds a step only where a level has a route_edits.tcl, so the slice's routed database of run b7 was kept: its route stamp was moved to the new script by hand rather than routing the slice again.
+
+Run b8: the top on the new slice
+--------------------------------
+
+Run b8 (commit 52bf221, eight threads) built the top from synthesis on the slice of run b7, with the grid of trial i7, the route stage's edits and the slice's views with their input slew limit. Synthesis gave 37,444 cells.
+
+============  =========  =========  =========  =========  ====================================
+Stage         Setup SS   Hold SS    Hold FF    Overflow   Notes
+============  =========  =========  =========  =========  ====================================
+clock tree    +1.9       +15.3      +10.0      -          mean register latency 411.0 ps at SS
+global route  +1.6       +24.4      +9.4       0          after the edits and repair
+detailed      +1.6       +24.4      +9.4       0          0 violations
+swap          +22.1      +17.3      +4.3       -          12 cells to SLVT, 1 to a slower flavour
+final         +25.9      +15.5      +5.1       -          43,200 cells, 71.5%, SLVT 5.4%
+============  =========  =========  =========  =========  ====================================
+
+Global routing cleared its overflow after 9 extra iterations in 1 min 42 s, as run b5 did. M6 kept 1,503,342 of its derated resources, against 1,508,307 in run b5 and 1,361,914 in trial t2. The edits moved the eight lockup latches and the 24 tie cells of the slices' slice_id pins, removed one clock buffer that no longer drove anything (clkbuf_leaf_121), and split ten clock leaves whose sinks read 70.8 to 117.6 ps on the global routes. Repair with test_mode released then buffered 165 nets, among them the long nets to slice inputs that the views' 100 ps limit now reaches. A first start of this run, without the tie moves, had shown slews of up to 191 ps at slice_id pins on the global routes, and was stopped for that in detailed routing.
+
+Detailed routing took 2 h 28 min at eight threads (19,705, 3,293, 2,496 and 8 violations after the first four passes, then none); CI ran beside it for 40 minutes. The swap stage's extraction and the finish stage took about eight minutes together. Excerpt: runs/fts_top_final_report.txt.
