@@ -231,3 +231,12 @@ final         +25.9      +15.5      +5.1       -          43,200 cells, 71.5%, S
 Global routing cleared its overflow after 9 extra iterations in 1 min 42 s, as run b5 did. M6 kept 1,503,342 of its derated resources, against 1,508,307 in run b5 and 1,361,914 in trial t2. The edits moved the eight lockup latches and the 24 tie cells of the slices' slice_id pins, removed one clock buffer that no longer drove anything (clkbuf_leaf_121), and split ten clock leaves whose sinks read 70.8 to 117.6 ps on the global routes. Repair with test_mode released then buffered 165 nets, among them the long nets to slice inputs that the views' 100 ps limit now reaches. A first start of this run, without the tie moves, had shown slews of up to 191 ps at slice_id pins on the global routes, and was stopped for that in detailed routing.
 
 Detailed routing took 2 h 28 min at eight threads (19,705, 3,293, 2,496 and 8 violations after the first four passes, then none); CI ran beside it for 40 minutes. The swap stage's extraction and the finish stage took about eight minutes together. Excerpt: runs/fts_top_final_report.txt.
+
+Sign-off of run b8
+------------------
+
+Run s11 (commit 0f73307, -j 12) took every check on run b8's layout. Setup and hold are met in all 72 items (+25.9 ps at SS, +3.8 ps at FF), and the clocks, routing, lvs, parasitics, power, the bench with its 16 runs, coverage (99.63% of lines, 95.79% of branches) and mutants (29 of 30, 18 of 20) pass. The static drop is 1.58% on VDD and 1.48% on VSS against 2.0%. The ir check of run s11 failed only because the pending row for the old drop still stood ("nothing fails under the pending row"); the row was removed, and run s12 (--only ir) passed with the same figures.
+
+Electrical stays open on five pins at SS, the worst place16147/A at 0.362 ns against 0.32 ns. Each is a net from an output of slice 7, in the south row, to a buffer that placement put in the top row, 157 um away, and the global routes had read it within repair's 20% margin. The slices' inputs, which now carry the views' 100 ps limit, have no miss. Flat timing across both levels (make flat-timing on run s11's exports, runs/flat_timing_b8.txt) met setup by 25.9 ps at SS and hold by 5.1 ps at FF in every mode, where run b6 had missed setup by 57.3 ps on a slice input with a 1.4 ns edge.
+
+The project's scripts passed on run b8's netlists: xcheck (27 control outputs known at 1,352 edges after reset), scan-sim (all eight chains, 4,180 to 4,188 flops), mbist-sim (a clean run, and the planted fault in slice 2's state macro 3 setting FAIL bit 18 alone), targets (SLVT 5.4%, insertion delay 177.6 to 438.8 ps at SS, 246.5 ps of skew counting the slices' pins, aspect ratio 1.85, channels 10.8 um) and the chain and floorplan checks.
