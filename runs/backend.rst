@@ -240,3 +240,5 @@ Run s11 (commit 0f73307, -j 12) took every check on run b8's layout. Setup and h
 Electrical stays open on five pins at SS, the worst place16147/A at 0.362 ns against 0.32 ns. Each is a net from an output of slice 7, in the south row, to a buffer that placement put in the top row, 157 um away, and the global routes had read it within repair's 20% margin. The slices' inputs, which now carry the views' 100 ps limit, have no miss. Flat timing across both levels (make flat-timing on run s11's exports, runs/flat_timing_b8.txt) met setup by 25.9 ps at SS and hold by 5.1 ps at FF in every mode, where run b6 had missed setup by 57.3 ps on a slice input with a 1.4 ns edge.
 
 The project's scripts passed on run b8's netlists: xcheck (27 control outputs known at 1,352 edges after reset), scan-sim (all eight chains, 4,180 to 4,188 flops), mbist-sim (a clean run, and the planted fault in slice 2's state macro 3 setting FAIL bit 18 alone), targets (SLVT 5.4%, insertion delay 177.6 to 438.8 ps at SS, 246.5 ps of skew counting the slices' pins, aspect ratio 1.85, channels 10.8 um) and the chain and floorplan checks.
+
+Its drc check ran the kit's deck on 265 of the die's 1,323 windows in about an hour and found no marker outside the 16 rules that stock blocks break too (114,878 markers there), where run s6 had found 915 M6.W.2 and 167 V7.M7.EN.1 markers in the grid's via stacks. The drc and levels checks failed only on their pending rows, which were then removed; run s13 (--only levels) passed. The record check failed on the cell area (6,530 um2, recorded 6,375.2) and the setup slack (+25.9 ps, recorded 0.0), which the rebuild moved, and runs/signoff.csv now holds run s11's figures. No full run has been made since these rows and figures changed. Excerpt: runs/fts_top_signoff_s11.txt.

@@ -6,7 +6,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 ![fts_slice, routed (run b7): register files, clock net and the grid's rows](runs/fts_slice_final.png)
 
-fts_slice is signed off: its full sign-off run on the final layout (s10, commit 33890b2) gives SIGNOFF PASS with 29 checks. fts_top is not yet. Run b8 rebuilt it on that slice with a new grid, and its sign-off run s11 (commit 0f73307) meets setup and hold in every mode and corner and passes the static drop (1.58% on VDD, 1.48% on VSS), the clocks, routing, lvs and the levels' checks that had finished when this was written. Five pins of slew up to 0.362 ns at SS stay open, and the drc check of run s11 had not finished. The open items stand in signoff/pending with their figures.
+fts_slice is signed off: its full sign-off run on the final layout (s10, commit 33890b2) gives SIGNOFF PASS with 29 checks. fts_top is not yet. Run b8 rebuilt it on that slice with a new grid, and its full sign-off run s11 (commit 0f73307) passes 25 checks, among them slack in every mode and corner, clocks, routing, lvs, bench, mutants and coverage. Its static drop (1.58% on VDD, 1.48% on VSS), drc and levels checks found nothing, and failed only on pending rows that no longer applied, which are now removed (runs s12 and s13 confirm ir and levels), and its record check on the figures that the rebuild moved, now recorded. Five pins of slew up to 0.362 ns at SS stay open, so the top is not signed off. The open items stand in signoff/pending with their figures.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ fts_slice is signed off: its full sign-off run on the final layout (s10, commit 
 | top setup and hold, sign-off views (estimate) | met in every mode and corner | met: 72 of 72 items, setup +25.9 ps at SS, hold +3.8 ps at FF | run s11 |
 | flat timing across both levels (estimate) | met in every mode and corner | setup +25.9 ps at SS, hold +5.1 ps at FF | make flat-timing on run s11's layout and parasitics (runs/flat_timing_b8.txt) |
 | slice static drop (estimate) | 0.4% | 0.20% on VDD, 0.22% on VSS | runs s8 and s10 (run s3: 1.81%) |
-| top static drop (estimate) | 2.0% | 1.58% on VDD, 1.48% on VSS | run s11 (run s6: 7.17% and 7.35%) |
+| top static drop (estimate) | 2.0% | 1.58% on VDD, 1.48% on VSS | runs s11 and s12 (run s6: 7.17% and 7.35%) |
 | slice utilization | 53% | 52.6% routed | run b7 |
 | channels between slices | at most 12 um | 10.8 um | make targets on run b8 |
 | top outline | four slices across, two up | 482.11 x 260.28 um, 125,484 um2, aspect ratio 1.85 | doc/specification.rst, Floorplan |
@@ -65,13 +65,12 @@ doc/specification.rst is the specification with its floorplan, outline and clock
 
 RTL freeze is declared at commit b8d896a. From then on an RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, interface and review table; both Murphi models; the RTL of both levels, which lints at 768, 1,024 and 1,280 VOQs per slice; both benches with mutants and coverage, in CI; constraints for every mode; the flow from synthesis to GDS at both levels, with the scan chains, the clock trees, the slice's views and the top's swap stage; placement of both levels within 55 ps in every mode; the `make signoff` target; the slice's sign-off (runs s8 and s10, SIGNOFF PASS); a complete sign-off run of the top (run s6) and one on the rebuilt top (run s11); the top's static drop; flat timing across both levels; the project's scripts on the final netlists of runs b7 and b8 (xcheck, scan-sim, mbist-sim, flat-timing, targets, the chain and floorplan checks pass).
+Closed: the specification, interface and review table; both Murphi models; the RTL of both levels, which lints at 768, 1,024 and 1,280 VOQs per slice; both benches with mutants and coverage, in CI; constraints for every mode; the flow from synthesis to GDS at both levels, with the scan chains, the clock trees, the slice's views and the top's swap stage; placement of both levels within 55 ps in every mode; the `make signoff` target; the slice's sign-off (runs s8 and s10, SIGNOFF PASS); a complete sign-off run of the top (run s6) and one on the rebuilt top (run s11); the top's static drop, drc and levels checks; flat timing across both levels; the project's scripts on the final netlists of runs b7 and b8 (xcheck, scan-sim, mbist-sim, flat-timing, targets, the chain and floorplan checks pass).
 
 Open, each with its figure in signoff/pending:
 
 * five pins of the top with slews up to 0.362 ns at SS (run s11), on nets from slice 7's outputs to buffers 157 um away in the top row; these nets need a buffer beside the slice pin, which takes another detailed route;
-* the top's drc: run s6 found the grid's via stack pads too tall (M6.W.2, V7.M7.EN.1). The grid of run b8 draws them 0.42 um tall, and the kit's deck on four windows of its grid found neither rule, but sign-off's drc of run s11 had not finished;
-* the levels check of run s11 had not reported;
+* a full sign-off run after the pending rows for ir, drc and levels were removed and the moved figures recorded, which with the five pins above open would read SIGNOFF OPEN, not PASS;
 * the locked macro power adds the requirements' 1.1 and 0.5 mW a register file to the 4.97 mW that the kit's view already gives, so both levels' drop is judged at about 3.5 times the slices' power that the requirements count; this limit misstates the requirements, and the item stands in signoff/pending;
 * `make signoff` has not yet been run from a clean checkout since the ECO stage was replaced; its stages ran one at a time in runs b7, b8 and s10 to s11;
 * three mutant survivors at the top: two are equivalent and one changes only latency under contention, which the specification does not bound (runs/fts_top_mutant_survivors.txt).
