@@ -39,7 +39,7 @@ s10  33890b2    fts_slice  sign-off        +39.3     0          9.2     0       
 b8   52bf221    fts_top    final, routed   +25.9     0          5.1     0         0      71.5%        slice of b7, grid of i7, edits on the global routes; 2 h 28 min detailed route
 s11  0f73307    fts_top    sign-off        +25.9     0          3.8     0         0      71.5%        every check on run b8; 25 passed, electrical open, stale pending rows
 s12  b7595e3    fts_top    ir              -         -          -       -         -      -            --only ir after the row was removed: 1.58% VDD, 1.48% VSS, PASS
-s13  (this)     fts_top    levels          -         -          -       -         -      -            --only levels after the rows for drc and levels were removed: PASS
+s13  9c1620b    fts_top    levels          -         -          -       -         -      -            --only levels after the rows for drc and levels were removed: PASS
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.
