@@ -158,7 +158,7 @@ The south edge carries about 592 pins in four groups, west to east, each above o
 Power
 -----
 
-Bumps stand on a 50 um grid with VDD and VSS alternating as a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal and each feeds 5,000 um2. Static drop is linear in current, so 3% at 1.25 times the sustained full-load power is 2.4% at the workload's power. The slice's grid, fed over its M5 straps, gets 0.4%, and the top's grid, from the bumps to the slices' M5 pins and the top's cells, gets 2.0%. The top's M8 and M9 straps are wider and denser than stock, and the bumps are modelled at their pad size. The macros count 1.1 mW per 128 x 64 and 0.5 mW per 32 x 46 (estimates).
+Bumps stand on a 50 um grid with VDD and VSS alternating as a checkerboard, so each rail's bumps are 70.7 um apart on the diagonal and each feeds 5,000 um2. Static drop is linear in current, so 3% at 1.25 times the sustained full-load power is 2.4% at the workload's power. The slice's grid, fed over its M5 straps, gets 0.4%, and the top's grid, from the bumps to the slices' M5 pins and the top's cells, gets 2.0%. The top's M8 and M9 straps are wider and denser than stock, and the bumps are modelled at their pad size. The requirements estimate 1.1 mW per 128 x 64 register file and 0.5 mW per 32 x 46. Sign-off takes each file's power from its timing view alone, which gives about 4.97 mW an instance in the bench workload at TT, above both estimates. Every drop and power figure of the slice and the top therefore rests on that view, which is typical-only: the figures are estimates and upper bounds.
 
 The top's grid has three layers of straps:
 

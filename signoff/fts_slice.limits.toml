@@ -19,10 +19,6 @@ ir_drop_pct = 0.4
 top_layer = "M5"
 top_supply_layer = "M5"
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.1
-macro_mw.fakeregfile_32x46 = 0.5
-
 [timing]
 max_delay_ns = 1.0
 
@@ -45,3 +41,7 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_picks_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10320.0

@@ -98,3 +98,7 @@ min = 8.0
 [[goal]]
 figure = "bench_max_grant_to_command_cycles"
 max = 20.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 125500.0

@@ -38,7 +38,7 @@ fts_slice is signed off: its full sign-off run on the final layout (s10, commit 
 | RTL coverage, slice | 90% lines and branches | 100% and 100% | run s8 |
 | RTL coverage, top | 90% lines and branches | 99.63% and 95.79% | runs s11 and 0f73307's bench |
 
-Each figure names its run, and runs/index.rst gives every layout run with its commit. Timing figures rest on the typical-only views of the register files, so they are estimates.
+Each figure names its run, and runs/index.rst gives every layout run with its commit. Timing figures rest on the typical-only views of the register files, so they are estimates. Sign-off takes each register file's power from its timing view alone, about 4.97 mW an instance in the bench workload, which is above the specification's estimates of 1.1 and 0.5 mW: the drop and power figures rest on that typical-only view, so they are estimates and upper bounds.
 
 ## Building and testing
 
@@ -71,7 +71,6 @@ Open, each with its figure in signoff/pending:
 
 * five pins of the top with slews up to 0.362 ns at SS (run s11), on nets from slice 7's outputs to buffers 157 um away in the top row; these nets need a buffer beside the slice pin, which takes another detailed route;
 * a full sign-off run after the pending rows for ir, drc and levels were removed and the moved figures recorded, which with the five pins above open would read SIGNOFF OPEN, not PASS;
-* the locked macro power adds the requirements' 1.1 and 0.5 mW a register file to the 4.97 mW that the kit's view already gives, so both levels' drop is judged at about 3.5 times the slices' power that the requirements count; this limit misstates the requirements, and the item stands in signoff/pending;
 * `make signoff` has not yet been run from a clean checkout since the ECO stage was replaced; its stages ran one at a time in runs b7, b8 and s10 to s11;
 * three mutant survivors at the top: two are equivalent and one changes only latency under contention, which the specification does not bound (runs/fts_top_mutant_survivors.txt).
 
