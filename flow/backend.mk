@@ -1,4 +1,4 @@
-BACKEND_CORES := 8
+BACKEND_CORES := 12
 BACKEND_SCRIPTS := flow/load.tcl flow/stage_report.tcl flow/%/settings.tcl flow/%/settings_backend.tcl
 
 # clock tree input, the scan-stitched database
@@ -20,7 +20,8 @@ fts_slice-final: $(SLICE_VIEWS) build/fts_slice/fts_slice_TT.lib
 layout: fts_slice-final fts_top-final
 
 # clock tree
-build/%/7_cts.hash: $$(CTS_INPUT_$$*) $$(VIEWS_$$*) $(BACKEND_SCRIPTS) flow/cts.tcl $$(SDC_$$*) FORCE
+build/%/7_cts.hash: $$(CTS_INPUT_$$*) $$(VIEWS_$$*) $(BACKEND_SCRIPTS) flow/cts.tcl $$(wildcard flow/$$*/cts_edits.tcl) \
+    $$(SDC_$$*) FORCE
 	$(call stamp,$(CTS_INPUT_$*))
 
 build/%/7_cts.odb: private NUM_CORES := $(BACKEND_CORES)

@@ -36,6 +36,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load -repair_clock_nets
 
+# the level's own edits on the built tree
+set edits $::env(FLOW_DIR)/$design/cts_edits.tcl
+if {[file exists $edits]} {
+  source $edits
+}
+
 # register files on the register tree
 # Each register file gets a buffer of its own at its clock pins, driven from the input net of
 # the nearest leaf buffer, so it is clocked at the level of the flops around it.

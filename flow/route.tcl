@@ -64,6 +64,15 @@ tee -quiet -append -file $build/8_grt_paths.txt {report_checks -path_delay min -
 tee -quiet -append -file $build/8_grt_paths.txt {report_checks -path_delay max -scenes SS -fields {fanout capacitance slew}}
 stage_report 8_grt [list [list overflow "$overflow (global route)"]]
 
+# no pin over its slew or load limit on the global routes
+set slew_over [sta::max_slew_violation_count]
+set load_over [sta::max_capacitance_violation_count]
+if {$slew_over > 0 || $load_over > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "global route: $slew_over pins over their slew limit and $load_over over their load limit"
+}
+puts "global route: no pin over its slew or load limit"
+
 # detailed route
 detailed_route -output_drc $build/8_route_drc.rpt \
   -droute_end_iter $route_iterations -verbose 1

@@ -1,26 +1,61 @@
 #!/bin/bash
 # full rebuild to GDS and every check on it; each step runs even when an earlier one failed
+# A stopped run resumes: make redoes only the stages whose inputs changed, and a sign-off run
+# that passed is not repeated while its level's final files and the sources are unchanged.
 cd "$(dirname "$0")/.."
 logs=build/signoff/steps
 mkdir -p $logs
 source scripts/steps.sh
 
-# layout
-# make runs one stage at a time, so that each tool keeps to the threads the flow gives it.
-step layout make -j 1 layout
+# threads: back-end stages take the 12 of flow/backend.mk, and the slice's sign-off 3 beside them
+SLICE_SIGNOFF_CORES=3
+TOP_SIGNOFF_CORES=12
 
-# sign-off, ahead of flat-timing, which takes the netlists and parasitics it exports
-step slice_signoff signoff run signoff/fts_slice.toml --out build/signoff/fts_slice -j 8
-step top_signoff signoff run signoff/fts_top.toml --out build/signoff/fts_top -j 8
+# digest of what a level's sign-off judges: its final files and every tracked source but the records
+inputs() {
+  { md5sum build/$1/final.odb build/$1/final.gds build/$1/final.v build/$1/final.spef build/fts_slice/final.odb
+    git ls-files -z -- . ':!doc' ':!runs' ':!README.md' | xargs -0 md5sum; } 2>&1 | md5sum | cut -d' ' -f1
+}
 
-# project checks
-for check in xcheck mbist-sim scan-sim flat-timing; do
-  step $check make -j 1 $check
-done
-step targets env TARGETS_TOP_SPEF=build/fts_top/final.spef TARGETS_SLICE_SPEF=build/fts_slice/final.spef \
-  make -j 1 targets
-step slice_chains make -j 1 check-chains CHAIN_LEVEL=fts_slice
-step top_chains make -j 1 check-chains CHAIN_LEVEL=fts_top
-step floorplan make -j 1 check-floorplan
+signoff_level() {
+  local level=$1 cores=$2 digest
+  digest=$(inputs $level)
+  if [ "$(cat $logs/$level.passed 2>/dev/null)" = "$digest" ]; then
+    echo "$level: inputs unchanged since its sign-off run passed; not repeated"
+    python3 -c "import json; print('verdict', json.load(open('build/signoff/$level/report.json'))['verdict'])"
+    return 0
+  fi
+  rm -f $logs/$level.passed
+  signoff run signoff/$level.toml --out build/signoff/$level -j $cores --record || return 1
+  echo "$digest" > $logs/$level.passed
+}
+
+# slice layout and its views
+step slice_layout make -j 1 fts_slice-final
+
+# the top's layout beside the slice's sign-off
+spawn top_layout make -j 1 fts_top-final
+spawn slice_signoff signoff_level fts_slice $SLICE_SIGNOFF_CORES
+collect top_layout slice_signoff
+
+# the top's sign-off beside the project's simulations and checks
+spawn top_signoff signoff_level fts_top $TOP_SIGNOFF_CORES
+spawn project_checks bash -c '
+  status=0
+  for check in xcheck mbist-sim scan-sim; do
+    echo "== $check"; make -j 1 $check || status=1
+  done
+  echo "== targets"
+  TARGETS_TOP_SPEF=build/fts_top/final.spef TARGETS_SLICE_SPEF=build/fts_slice/final.spef make -j 1 targets || status=1
+  echo "== chains"
+  make -j 1 check-chains CHAIN_LEVEL=fts_slice || status=1
+  make -j 1 check-chains CHAIN_LEVEL=fts_top || status=1
+  echo "== floorplan"
+  make -j 1 check-floorplan || status=1
+  exit $status'
+collect top_signoff project_checks
+
+# flat timing takes the netlists and parasitics that the sign-off runs export
+step flat_timing make -j 1 flat-timing
 
 summary signoff

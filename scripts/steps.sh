@@ -3,11 +3,10 @@ passed=0
 failed=0
 failures=""
 
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@" > "$logs/$name.log" 2>&1; then
+# a step passes or fails on its exit status; its output goes to its log
+result() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     tail -n 3 "$logs/$name.log"
   else
@@ -15,6 +14,37 @@ step() {
     failures="$failures $name"
     tail -n 20 "$logs/$name.log"
   fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  "$@" > "$logs/$name.log" 2>&1
+  result "$name" $?
+}
+
+# steps side by side: spawn starts one in the background, collect waits for the named ones
+spawn() {
+  local name=$1
+  shift
+  echo "== $name (started $(date +%H:%M))"
+  rm -f "$logs/$name.status"
+  { "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status"; } &
+}
+
+collect() {
+  wait
+  local name
+  for name in "$@"; do
+    echo "== $name (ended)"
+    if [ -f "$logs/$name.status" ]; then
+      result "$name" "$(cat "$logs/$name.status")"
+    else
+      echo "$name: no exit status" >> "$logs/$name.log"
+      result "$name" 1
+    fi
+  done
 }
 
 summary() {

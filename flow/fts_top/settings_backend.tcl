@@ -16,7 +16,9 @@ set macro_clock_buffer {}
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 25
-set slew_margin 20
+# Extracted slews at the top ran up to 1.48 times the global route's estimate on long wires
+# (run b8, slews over 280 ps: median ratio 1.32), so slew repair aims 30% below the limit.
+set slew_margin 30
 set cap_margin 20
 
 # routing
