@@ -47,6 +47,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Slew repair does not hold through timing repair: on a trial of the top, a net with eight
+# loads that stood at 118 ps in run b8 left the stage at 273 ps, over the 224 ps that slew
+# repair aims for. Slew and load are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 # antennas
