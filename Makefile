@@ -4,13 +4,14 @@ LEVELS := fts_slice fts_top
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help lint bench check signoff
+.PHONY: help lint bench check signoff chain-files
 
 help:
-	@echo "make lint | bench | check | model | signoff, and the flow targets of flow/flow.mk"
+	@echo "make lint | bench | check | model | signoff | chain-files, and the flow targets of flow/flow.mk"
 
 # elaboration at every sizing
 lint:
@@ -27,3 +28,15 @@ check:
 # every level rebuilt to GDS, then sign-off and the project's checks
 signoff:
 	bash scripts/signoff.sh
+
+# chain files of both levels from their final netlists
+CHAIN_SOURCE ?= build
+CHAIN_DIR ?= build/chains
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+chain-files:
+	python3 scripts/chain_file.py fts_slice --netlist $(CHAIN_SOURCE)/fts_slice/final.v \
+	  --report $(CHAIN_SOURCE)/fts_slice/scan_chains.txt --lef $(CELL_LEFS) --out $(CHAIN_DIR)/fts_slice
+	python3 scripts/chain_file.py fts_top --netlist $(CHAIN_SOURCE)/fts_top/final.v \
+	  --report $(CHAIN_SOURCE)/fts_top/scan_chains.txt --slice-netlist $(CHAIN_SOURCE)/fts_slice/final.v \
+	  --slice-report $(CHAIN_SOURCE)/fts_slice/scan_chains.txt --lef $(CELL_LEFS) --out $(CHAIN_DIR)/fts_top

@@ -1,0 +1,308 @@
+Integration
+===========
+
+fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of run b8 (the top, commit 52bf221), built on the slice of run b7, and of the sign-off runs s10 (slice) and s11 (top) on those layouts unless a table names another source. Figures credited to this chapter's timing run come from static timing of run b8's layout and parasitics in OpenROAD, made for this chapter with the project's func-mode constraints at SS and FF.
+
+Outline
+-------
+
+=======================  ===========================================  ====================
+Item                     Value                                        Source
+=======================  ===========================================  ====================
+die                      482.112 x 260.28 um, 125,484 um2             run b8
+core                     481.032 x 259.2 um, 0.54 um in from the die  run s11
+aspect ratio             1.85                                         run b8, make targets
+slice                    111.024 x 92.88 um, eight instances          run b7
+channels between slices  10.8 um                                      run b8, make targets
+spine between the rows   54.0 um                                      run b8, make targets
+south band               9.18 um from the die edge to the south row   run b8
+north band               11.34 um from the north row to the die edge  run b8
+utilization              71.5% of the core, macros included           run b8, make targets
+=======================  ===========================================  ====================
+
+Column j holds slice 2j in the north row, placed without rotation, and slice 2j + 1 in the south row, mirrored top to bottom, so that the pins of both rows face the spine.
+
+========  ======  =====  ===============  ===========
+Instance  Column  Row    Origin (um)      Orientation
+========  ======  =====  ===============  ===========
+u_slice0  0       north  2.592, 156.06    N
+u_slice1  0       south  2.592, 9.18      FS
+u_slice2  1       north  124.416, 156.06  N
+u_slice3  1       south  124.416, 9.18    FS
+u_slice4  2       north  246.24, 156.06   N
+u_slice5  2       south  246.24, 9.18     FS
+u_slice6  3       north  368.064, 156.06  N
+u_slice7  3       south  368.064, 9.18    FS
+========  ======  =====  ===============  ===========
+
+Pins
+----
+
+All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west, in run b8.
+
+=====  ====  ==============================================================  ================
+Edge   Pins  Contents                                                        From and to (um)
+=====  ====  ==============================================================  ================
+north  137   AHB-Lite, fabric_clk, JTAG, scan                                2.028 to 480.108
+south  593   enqueue, credit and command ports in four groups, fabric_rst_n  2.604 to 479.052
+=====  ====  ==============================================================  ================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - North edge, west to east
+     - Pins
+     - From and to (um)
+   * - hsel, haddr, htrans, hwrite, hsize, hburst, hprot
+     - 46
+     - 2.028 to 162.444
+   * - hwdata
+     - 32
+     - 165.996 to 273.324
+   * - fabric_clk, within the hwdata pins at the middle of the edge
+     - 1
+     - 241.068
+   * - hready, hreadyout, hrdata, hresp
+     - 35
+     - 276.924 to 398.124
+   * - tck, tms, tdi, tdo, trst_n
+     - 5
+     - 401.676 to 415.932
+   * - scan_in, scan_out, scan_en, test_mode
+     - 18
+     - 419.484 to 480.108
+
+================  ======  ====  ==================
+South edge group  Column  Pins  From and to (um)
+================  ======  ====  ==================
+group 0           0       148   2.604 to 113.580
+group 1           1       148   124.428 to 235.404
+fabric_rst_n      none    1     241.068
+group 2           2       148   246.252 to 357.228
+group 3           3       148   368.076 to 479.052
+================  ======  ====  ==================
+
+Each group lies above its column of slices, and fabric_rst_n enters in the channel between columns 1 and 2, at the middle of the edge, because it gates every ready and valid of that edge as it asserts.
+
+South-edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+The order of the south edge is checked by the pin-order script, scripts/pin_order.py, against the interface groups: group j above column j holds cmd(2j), enq(j), cmd(2j+1) and crd(j), west to east. Each port keeps its valid, ready and data pins together.
+
+Clocks
+------
+
+fabric_clk enters at the middle of the north edge and drives one tree, which feeds the top's registers and the clock pins of the eight slices. Each slice has its own tree behind its clock pin. tck enters on the north edge at 401.676 um and drives a separate tree for the TAP. Both are driven in the constraints by BUFx2_ASAP7_75t_R.
+
+==============================================  ========================  ====================
+Figure                                          Value                     Source
+==============================================  ========================  ====================
+insertion delay of the top, SS                  177.6 to 438.8 ps         run b8, make targets
+mean register arrival of the top, SS / TT / FF  387.9 / 298.3 / 248.5 ps  run s11
+port registers about their mean arrival, SS     within 37.3 ps (1,907)    run s11
+setup skew counting the slices' clock pins, SS  246.5 ps                  run b8, make targets
+clock slew at the top's registers, TT           53.6 ps (60 ps allowed)   run s11
+insertion delay inside the slice, SS            170.9 to 218.8 ps         run b7, make targets
+mean register arrival inside the slice, SS      191.2 ps, skew 16.2 ps    run s10
+tck mean register arrival, SS / TT / FF         147.9 / 113.4 / 94.9 ps   run s11
+==============================================  ========================  ====================
+
+The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch, from this chapter's timing run. A slice's registers see this arrival plus the slice's own insertion delay.
+
+========  ===============  ==========  =========
+Slice     Place            Early (ps)  Late (ps)
+========  ===============  ==========  =========
+u_slice0  column 0, north  251.4       286.8
+u_slice1  column 0, south  262.1       298.6
+u_slice2  column 1, north  177.6       204.0
+u_slice3  column 1, south  175.5       201.3
+u_slice4  column 2, north  206.1       235.2
+u_slice5  column 2, south  208.8       238.2
+u_slice6  column 3, north  234.3       266.4
+u_slice7  column 3, south  239.5       272.0
+========  ===============  ==========  =========
+
+The late arrivals at the slices' pins spread over 97.3 ps. Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run s11: setup +25.9 ps at SS, hold +3.8 ps at FF). Flat timing across both levels on the same layouts gave setup +25.9 ps at SS and hold +5.1 ps at FF (run s11's layout and parasitics).
+
+Resets
+------
+
+============  ==============  =======================================================================================
+Pin           Edge, position  Behaviour
+============  ==============  =======================================================================================
+fabric_rst_n  south, 241.068  asserts asynchronously, released through two flops on fabric_clk, then pipelined
+trst_n        north, 415.932  resets the TAP asynchronously, no effect on the fabric side but to stop a running MBIST
+============  ==============  =======================================================================================
+
+While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run b8 the fabric reset meets its bound of 1,000 ps with 120.8 ps to spare at SS (to hreadyout), and trst_n meets recovery with 655.2 ps at SS (this chapter's timing run, and run s11 for trst_n).
+
+In scan test, test_mode bypasses the fabric reset synchronizer, so the chip's test controller must drive fabric_rst_n as the test description asks (Test, section Modes).
+
+Port budgets
+------------
+
+The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF, from this chapter's timing run. It gives the figures that sign-off run s11 reported for the worst ports (hrdata[7] +39.1 ps of output setup at SS, hwrite +3.8 ps of hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 16 14 14
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Worst pin or register
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - enqN_valid, enqN_voq, enqN_bytes
+     - fabric_clk
+     - 400
+     - enqueue port registers
+     - 238.5
+     - 9.8
+   * - enqN_ready
+     - fabric_clk
+     - 400
+     - enq3_ready, enq1_ready
+     - 256.1
+     - 106.0
+   * - crdN_valid, crdN_voq, crdN_cells
+     - fabric_clk
+     - 600
+     - credit port registers
+     - 102.6
+     - 7.3
+   * - crdN_ready
+     - fabric_clk
+     - 600
+     - crd3_ready, crd2_ready
+     - 135.7
+     - 91.5
+   * - cmdN_ready
+     - fabric_clk
+     - 450
+     - link buffers
+     - 30.0
+     - 36.0
+   * - cmdN_valid, cmdN_data
+     - fabric_clk
+     - 450
+     - cmd0_valid, cmd7_data[0]
+     - 278.6
+     - 67.9
+   * - AHB-Lite inputs
+     - fabric_clk
+     - 500
+     - u_ahb registers
+     - 46.8
+     - 3.8
+   * - hreadyout, hrdata, hresp
+     - fabric_clk
+     - 500
+     - hrdata[7], hreadyout
+     - 39.1
+     - 70.3
+   * - scan_in, scan_en, test_mode
+     - fabric_clk
+     - 445
+     - first scan flops
+     - 297.0
+     - 16.6
+   * - scan_out
+     - fabric_clk, falling
+     - 445
+     - scan_out[0], scan_out[1]
+     - 345.6
+     - 122.9
+   * - tms, tdi
+     - tck
+     - 8,000
+     - TAP registers
+     - 11,620.8
+     - 59.5
+   * - tdo
+     - tck
+     - 8,000
+     - tdo
+     - 1,729.9
+     - 10,097.4
+   * - fabric_rst_n to the gated ready, valid and hreadyout pins
+     - bound
+     - 1,000 less the pin's budget
+     - hreadyout at SS, crd3_ready at FF
+     - 120.8
+     - not checked
+
+Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run s10).
+
+Supplies and power
+------------------
+
+VDD and VSS are each one pin of 80 upright M9 straps, 2.0 um wide, running the full height of the die from 0.531 to 259.749 um. The straps stand in VSS and VDD pairs 1.0 um apart at a pitch of 6.0 um. The chip's bumps or its own grid connect to these straps.
+
+The static drop was judged with the bump map of the [power] section of the top's sign-off configuration (signoff/fts_top.toml), which scripts/bumps.py generates for a die of 482.112 x 260.28 um. Bumps stand on a 50 um checkerboard centred on the die, 10 across and 5 up, with VDD at the south-west corner, so 25 bumps carry each rail. Their centres lie at x = 16.056 + 50i um and y = 30.14 + 50j um. Each bump has a 16 um pad and feeds every M9 strap of its rail that passes under the pad. A chip whose bumps stand sparser or farther from the block than this map must judge the drop again.
+
+====================================  =======================  =====  ================
+Figure                                Value                    Limit  Source
+====================================  =======================  =====  ================
+static drop of the top, VDD / VSS     1.58% / 1.48%            2.0%   runs s11 and s12
+static drop of the slice, VDD / VSS   0.20% / 0.22%            0.4%   runs s8 and s10
+power of the top, bench workload, TT  351.4 mW                 none   run s11
+of which the eight slices             335.1 mW, 41.89 mW each  none   runs s10 and s11
+====================================  =======================  =====  ================
+
+The register files have a typical-only view, and sign-off takes each file's power from that view alone, about 4.97 mW an instance in the bench workload, which is above the specification's estimates of 1.1 mW and 0.5 mW. The drop and power figures rest on that view, so they are estimates and upper bounds (Specification, section Power).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Layer
+     - Use in the top
+     - Signal wire in run s11
+   * - M1, M2
+     - rails of the top's rows, and signal routing from M2 up
+     - M2 147.5 mm
+   * - M3, M4
+     - signal routing, and the clock tree from M4 up
+     - M3 124.3 mm, M4 192.0 mm
+   * - M5
+     - signal routing, every pin, and 0.12 um supply straps at 5.4 um over the top's rows
+     - 56.2 mm
+   * - M6, M7
+     - signal routing, the only layers that cross the slices
+     - M6 85.3 mm, M7 60.5 mm
+   * - M8
+     - supply straps across, 2.0 um in pairs at 6.12 um, with via stacks down to the top's M5 straps and the slices' M5 supply pins
+     - none
+   * - M9
+     - supply straps upright, 2.0 um in pairs at 6.0 um, which are the supply pins
+     - none
+   * - Pad
+     - not used
+     - none
+
+Above M7 the top leaves only the gaps between its strap pairs, 1.12 um on M8 and 1.0 um on M9. A wire in such a gap would stand closer to a 2.0 um strap than the 1.0 um that the deck asks beside wide wires, so the chip has no signal track over the block on M8 or M9. The chip's own routing passes around the block, or over it on Pad alone.
+
+Slice abstract
+--------------
+
+The slice is delivered to the top as a LEF abstract, three timing views and its GDS, all from run b7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - LEF abstract
+     - CLASS BLOCK, 111.024 x 92.88 um. 346 signal pins on M5 along the south edge, 0.024 x 0.384 um, from 2.016 to 109.008 um. VDD and VSS on M5 straps, 93 shapes each. Obstructions on M1 to M5 over 0.54 to 110.484 by 0 to 92.363 um, so M6 and above are free over the slice.
+   * - timing views, SS, TT and FF
+     - written one corner a session with the slice's clock tree propagated, so every arc carries the slice's insertion delay. No driving cell, derate or uncertainty, which the top applies itself. Every data input has a max_transition of 100 ps.
+   * - GDS
+     - the slice's layout, which the top's GDS references. The register files have no layout in the kit and stay empty.
+
+The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because the views' input limit is 100 ps, the top's repair buffers any net that would reach a slice input with a slower edge. The top's sign-off compares the views with the LEF and found no difference (run s11), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (runs s10 and s13).
