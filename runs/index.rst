@@ -40,6 +40,8 @@ b8   52bf221    fts_top    final, routed   +25.9     0          5.1     0       
 s11  0f73307    fts_top    sign-off        +25.9     0          3.8     0         0      71.5%        every check on run b8; 25 passed, electrical open, stale pending rows
 s12  b7595e3    fts_top    ir              -         -          -       -         -      -            --only ir after the row was removed: 1.58% VDD, 1.48% VSS, PASS
 s13  9c1620b    fts_top    levels          -         -          -       -         -      -            --only levels after the rows for drc and levels were removed: PASS
+c1   (scratch)  fts_top    global route    +3.1      0          9.9     0         -      71.5%        b8's stitched top, slice outputs held to 28.8 fF, slew margin 30%; no pin over its limit
+c2   (scratch)  fts_top    clock tree      -10.1     -90.5      10.0    -         -      71.4%        column buffer for each slice pair: slice clock pins 267.6 to 268.8 ps (c1: 221.2 to 339.4)
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.

@@ -163,4 +163,31 @@ if {$sinks > 64} {
   } else {
     row "clock insertion delay" "not read from report_clock_latency" "" FAIL
   }
+
+  # clock pins of the hardened blocks against the registers' median
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm fabric_clk] ne "NULL"} {
+      set pin [get_pins [$inst getName]/fabric_clk]
+      lappend pins [list [$inst getName] [get_property $pin arrival_max_rise]]
+    }
+  }
+  if {[llength $pins] > 0} {
+    foreach item [lsort -index 0 $pins] {
+      puts [format "clock pin %s/fabric_clk %.1f ps" {*}$item]
+    }
+    set arrivals [lmap item $pins {lindex $item 1}]
+    set registers {}
+    set blocks [lmap item $pins {lindex $item 0}]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[get_full_name [get_cells -of_objects $pin]] ni $blocks && $arrival ne ""} {
+        lappend registers $arrival
+      }
+    }
+    set registers [lsort -real $registers]
+    row "block clock pins" [format "%.1f to %.1f ps at %d blocks, registers' median %.1f ps (%s)" \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] \
+      [lindex $registers [expr {[llength $registers] / 2}]] $source] "" INFO
+  }
 }
