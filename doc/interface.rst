@@ -129,6 +129,8 @@ Command ports
 
 cmdN_valid rises with a burst command and stays high with its data until cmdN_ready is high at a rising edge. A burst may leave on any link. Every cycle, each link with buffer room takes a descriptor from a distinct source, so with all links ready and at least eight sources holding descriptors, eight commands leave per cycle.
 
+Stalled links fill the crossbar, and the slices' contexts then run out of descriptor credits and hold their bursts (see `Descriptors`_). A held burst loses no cycle to the wait. Once the links take commands again, it reaches its cmd port no later than the later of two cycles: the one it would have reached with a credit at hand, and the one in which a burst held since long before reaches its port.
+
 fts_top registers
 -----------------
 
@@ -316,6 +318,21 @@ Descriptors
 ~~~~~~~~~~~
 
 Each context's descriptor output runs on credits. After reset the slice holds SOURCE_DEPTH (4) credits per context. It drives dscK_valid for one cycle per descriptor, using one credit, and regains one for each cycle in which dscK_credit is high. Descriptors of one context leave in pick order.
+
+A context picks while its descriptor queue has room, whether or not it holds a credit, and its descriptors wait in the queue for their credits. A descriptor is driven on dscK_valid in the latest of these cycles:
+
+* the cycle given below for its case, counted from its pick,
+* the cycle after the previous descriptor of its context,
+* the second cycle after the dscK_credit pulse that returns its credit, when the context had none left for it.
+
+====  ===============================================================  =================
+Case  Previous descriptor of the context                               Cycles after pick
+====  ===============================================================  =================
+a     none, or driven no later than 4 cycles after this pick (free)    4
+b     driven later, so still queued (busy)                             7
+====  ===============================================================  =================
+
+A descriptor of case b is written into the descriptor macro and read back, which accounts for the three extra cycles. An idle context with a credit thus drives a descriptor 4 cycles after its pick, and an idle context that waits for a credit drives it 2 cycles after the pulse, but no sooner than 4 cycles after the pick.
 
 Acceptances
 ~~~~~~~~~~~

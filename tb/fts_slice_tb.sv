@@ -249,6 +249,10 @@ module fts_slice_tb;
   longint dsc_total = 0;
   longint dsc_by_context [CONTEXTS];
 
+  // credit pulses of context 0 seen by the slice, while a directed case logs them
+  bit credit_log = 1'b0;
+  longint credit_seen [$];
+
   // pick order of a directed case
   bit order_on = 1'b0;
   int order_voq [$];
@@ -990,6 +994,8 @@ module fts_slice_tb;
     end
 
     // descriptors and links
+    if (credit_log && dsc0_credit)
+      credit_seen.push_back(cycle);
     run_links();
     if (dsc0_valid)
       receive(0, dsc0_data);
@@ -1975,7 +1981,71 @@ module fts_slice_tb;
     drain();
     voqs = '{40};
     check_list(voqs);
+
+    // bursts held for want of a credit
+    configure(1'b1, 16, 0);
+    for (int offset = 5; offset <= 14; offset++)
+      held_pair(offset, int'(latency));
+    configure(1'b1, 5, 5);
     $display("disable: no burst after completion, completion after acceptances, residue kept across enable");
+  endtask
+
+  // Two VOQs granted one cycle apart while context 0 has no credit, the credits coming back from the given
+  // offset after the first grant. The first burst finds its queue free, and the second finds it free or busy
+  // as the first leaves early or late. A pick comes 4 cycles before the descriptor of an idle context with a
+  // credit, so it lies grant_latency - 4 cycles after its grant.
+  task automatic held_pair(int offset, int grant_latency);
+    int voqs [2];
+    int filler;
+    longint pick [2];
+    longint credit [2];
+    longint expected [2];
+    longint seen [2];
+
+    filler = 70 * STATE_MACROS;
+    voqs = '{70 * STATE_MACROS + 1, 70 * STATE_MACROS + 2};
+
+    // four filler bursts wait at the stalled source and take every credit
+    source_stall[0] = 1'b1;
+    foreach (voqs[i])
+      write_entry(voqs[i], make_entry(0, 16, 0, 1'b1));
+    write_entry(filler, make_entry(4, 64, 0, 1'b1));
+    step(40);
+    if (slice_credit[0] != 0)
+      fail($sformatf("bench: context 0 still holds %0d credits behind the stalled source", slice_credit[0]));
+
+    credit_seen.delete();
+    credit_log = 1'b1;
+    foreach (voqs[i])
+      grant_cells(voqs[i], 1);
+    wait_updates();
+    while (cycle < last_crd[voqs[0]] + offset)
+      step();
+    source_stall[0] = 1'b0;
+    foreach (voqs[i])
+      wait_for_bursts(voqs[i], 1, 200);
+    credit_log = 1'b0;
+
+    foreach (voqs[i]) begin
+      pick[i] = last_crd[voqs[i]] + grant_latency - 4;
+      credit[i] = credit_seen.size() > i ? credit_seen[i] : -1;
+      seen[i] = last_served[voqs[i]];
+    end
+    expected[0] = pick[0] + 4;
+    if (credit[0] + 2 > expected[0])
+      expected[0] = credit[0] + 2;
+    expected[1] = seen[0] <= pick[1] + 4 ? pick[1] + 4 : pick[1] + 7;
+    if (seen[0] + 1 > expected[1])
+      expected[1] = seen[0] + 1;
+    if (credit[1] + 2 > expected[1])
+      expected[1] = credit[1] + 2;
+    foreach (voqs[i])
+      if (seen[i] != expected[i] || credit[i] < 0)
+        fail($sformatf("held burst %0d of voq %0d: descriptor %0d cycles after its pick, %0d expected (credit %0d cycles after the pick)",
+                       i, voqs[i], seen[i] - pick[i], expected[i] - pick[i], credit[i] - pick[i]));
+    $display("held pair, credits from %0d cycles after the first pick: descriptors %0d and %0d cycles after their picks",
+             credit[0] - pick[0], seen[0] - pick[0], seen[1] - pick[1]);
+    drain();
   endtask
 
   // sequence window with one old burst held

@@ -144,6 +144,7 @@ module fts_top_tb;
   int queued_words [VOQS];
   int bursts [VOQS];
   int first_seen [VOQS];
+  int grant_seen [VOQS];
   int used_list [$];
 
   // sequence order per slice
@@ -365,6 +366,7 @@ module fts_top_tb;
       visible[voq] = 0;
       bursts[voq] = 0;
       first_seen[voq] = -1;
+      grant_seen[voq] = -1;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int slot = 0; slot < SEQ_MOD; slot++) begin
@@ -742,6 +744,8 @@ module fts_top_tb;
         grant_accepted(int'(crd_voq[port]), int'(crd_cells[port]));
         crd_count++;
         crd_accept_cycle[port] = cycle;
+        if (int'(crd_voq[port]) < VOQS)
+          grant_seen[int'(crd_voq[port])] = cycle;
       end
       if (!crd_valid[port] || taken) begin
         crd_valid_next[port] = 1'b0;
@@ -1645,9 +1649,122 @@ module fts_top_tb;
     $display("FIGURE grant_to_command_cycles %0d", worst);
     $display("FIGURE max_grant_to_command_cycles %0d", worst);
     check(worst <= 20, $sformatf("grant to command takes %0d cycles, above 20", worst));
+    for (int context_index = 0; context_index < CONTEXTS; context_index++)
+      held_probes(context_index, worst);
     row_pairs();
     check_used();
     check_counters();
+  endtask
+
+  // One trial of held_probes, with the probes granted at step 0 and the links released at step offset
+  task automatic held_trial(input int context_index, input int offset, input int filler [SLICES],
+                            input int probe [SLICES], output int opened);
+    int waited;
+    logic pending;
+
+    // four bursts of each filler fill the stalled links, and four more its source buffer
+    links_all(LINK_STALL, 0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_grant(slice % CRD_PORTS, filler[slice], 8);
+      send_report(slice % ENQ_PORTS, filler[slice], 1024);
+      send_report((slice + 1) % ENQ_PORTS, probe[slice], 256);
+    end
+    wait_inputs(400);
+    repeat (60)
+      @(posedge fabric_clk);
+    for (int slice = 0; slice < SLICES; slice++)
+      send_report(slice % ENQ_PORTS, filler[slice], 1024);
+    wait_inputs(400);
+    repeat (60)
+      @(posedge fabric_clk);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      exact[probe[slice]] = 1'b1;
+      first_seen[probe[slice]] = -1;
+      grant_seen[probe[slice]] = -1;
+    end
+    opened = -1;
+    for (int step = offset < 0 ? offset : 0; step <= (offset > 0 ? offset : 0); step++) begin
+      if (step == 0)
+        for (int slice = 0; slice < SLICES; slice++)
+          send_grant(slice % CRD_PORTS, probe[slice], 1);
+      if (step == offset) begin
+        links_all(LINK_READY, 100);
+        opened = cycle;
+      end
+      @(posedge fabric_clk);
+    end
+
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      pending = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++)
+        pending |= first_seen[probe[slice]] < 0 || grant_seen[probe[slice]] < 0;
+    end while (pending && waited < 400);
+    for (int slice = 0; slice < SLICES; slice++)
+      if (first_seen[probe[slice]] < 0 || grant_seen[probe[slice]] < 0)
+        fail($sformatf("context %0d: probe VOQ %0d has no command 400 cycles after the links were released",
+                       context_index, probe[slice]));
+    wait_quiet(2000);
+  endtask
+
+  // A burst held in its slice for want of a descriptor credit must reach its cmd port no later than the later
+  // of its uncontended latency after the grant and the latency after the release of a burst held from long
+  // before. Each slice's context first sends four bursts into the stalled links and four more into its source
+  // buffer, so that the probe VOQ's burst finds no credit. A first trial releases the links long after the
+  // grants and measures the second latency, and the others release them around the cycle where the two meet.
+  task automatic held_probes(input int context_index, input int uncontended);
+    int filler [SLICES];
+    int probe [SLICES];
+    int after_release [SLICES];
+    int opened;
+    int start;
+    int limit;
+    int latency;
+    int trials;
+
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_MAX0, context_index == 0 ? 32'd16 : 32'd0);
+    reg_write(REG_MAX1, context_index == 1 ? 32'd16 : 32'd0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      filler[slice] = global_voq(slice, STATE_MACROS * (150 + context_index));
+      probe[slice] = global_voq(slice, STATE_MACROS * (150 + context_index) + 2);
+      voq_enable(filler[slice]);
+      voq_enable(probe[slice]);
+    end
+    reg_write(REG_CTRL, 32'h1);
+
+    held_trial(context_index, 40, filler, probe, opened);
+    start = uncontended;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      after_release[slice] = first_seen[probe[slice]] - 1 - opened;
+      check(first_seen[probe[slice]] - 1 - grant_seen[probe[slice]] > uncontended,
+            $sformatf("bench: context %0d of slice %0d had a credit for its probe", context_index, slice));
+      if (uncontended - after_release[slice] < start)
+        start = uncontended - after_release[slice];
+    end
+    $display("context %0d: a probe held from long before reaches its cmd port %0d cycles after the links are released",
+             context_index, after_release[0]);
+
+    trials = 0;
+    for (int offset = start; offset < start + 6; offset++) begin
+      held_trial(context_index, offset, filler, probe, opened);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        latency = first_seen[probe[slice]] - 1 - grant_seen[probe[slice]];
+        limit = uncontended;
+        if (opened + after_release[slice] - grant_seen[probe[slice]] > limit)
+          limit = opened + after_release[slice] - grant_seen[probe[slice]];
+        check(latency <= limit,
+              $sformatf("context %0d: probe VOQ %0d commanded %0d cycles after its grant, with the links released %0d cycles after it, %0d expected",
+                        context_index, probe[slice], latency, opened - grant_seen[probe[slice]], limit));
+        trials++;
+      end
+    end
+    $display("context %0d: %0d held probes checked against the later of the two latencies", context_index, trials);
+    reg_write(REG_MAX0, 32'd64);
+    reg_write(REG_MAX1, 32'd64);
   endtask
 
   // The two VOQs of one row, one made eligible and the other then given a grant that leaves it not
