@@ -7,6 +7,7 @@ include flow/backend.mk
 include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/doc/figures.mk
 
 .PHONY: help lint bench check signoff chain-files
 

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of run b8 (the top, commit 52bf221), built on the slice of run b7, and of the sign-off runs s10 (slice) and s11 (top) on those layouts unless a table names another source. Figures credited to this chapter's timing run come from static timing of run b8's layout and parasitics in OpenROAD, made for this chapter with the project's func-mode constraints at SS and FF.
+fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of run b8 (the top, commit 52bf221), built on the slice of run b7, and of the sign-off runs s10 (slice) and s11 (top) on those layouts unless a table names another source. Figures credited to make doc-figures come from static timing of run b8's layout and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
 
 Outline
 -------
@@ -108,7 +108,7 @@ mean register arrival inside the slice, SS      191.2 ps, skew 16.2 ps    run s1
 tck mean register arrival, SS / TT / FF         147.9 / 113.4 / 94.9 ps   run s11
 ==============================================  ========================  ====================
 
-The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch, from this chapter's timing run. A slice's registers see this arrival plus the slice's own insertion delay.
+The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run b8). A slice's registers see this arrival plus the slice's own insertion delay.
 
 ========  ===============  ==========  =========
 Slice     Place            Early (ps)  Late (ps)
@@ -135,14 +135,14 @@ fabric_rst_n  south, 241.068  asserts asynchronously, released through two flops
 trst_n        north, 415.932  resets the TAP asynchronously, no effect on the fabric side but to stop a running MBIST
 ============  ==============  =======================================================================================
 
-While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run b8 the fabric reset meets its bound of 1,000 ps with 120.8 ps to spare at SS (to hreadyout), and trst_n meets recovery with 655.2 ps at SS (this chapter's timing run, and run s11 for trst_n).
+While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run b8 the fabric reset meets its bound of 1,000 ps with 120.8 ps to spare at SS (to hreadyout), and trst_n meets recovery with 655.2 ps at SS (make doc-figures on run b8, and run s11 for trst_n).
 
 In scan test, test_mode bypasses the fabric reset synchronizer, so the chip's test controller must drive fabric_rst_n as the test description asks (Test, section Modes).
 
 Port budgets
 ------------
 
-The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF, from this chapter's timing run. It gives the figures that sign-off run s11 reported for the worst ports (hrdata[7] +39.1 ps of output setup at SS, hwrite +3.8 ps of hold at FF).
+The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run b8). It gives the figures that sign-off run s11 reported for the worst ports (hrdata[7] +39.1 ps of output setup at SS, hwrite +3.8 ps of hold at FF).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Test
 ====
 
-fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run b7 (fts_slice) and run b8 (fts_top), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists made for this chapter, outside the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run.
+fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run b7 (fts_slice) and run b8 (fts_top), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on runs b7 and b8), which is not one of the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run.
 
 Scan
 ----
@@ -20,7 +20,7 @@ capture  1          0        set by the pattern  fabric_clk, 1.111 ns period  no
 
 In both modes test_mode bypasses the reset synchronizer, so fabric_rst_n drives the synchronous resets of the top and, through the reset pipeline, of the slices. The shift constraints hold fabric_rst_n at 1, because the gates that pull the ready, valid and hreadyout pins low with the reset would otherwise hold those pins. In capture, fabric_rst_n is a tester input like any other, and it must change only between capture pulses. The scan simulation (make scan-sim) on the netlists of runs b7 and b8 shifted with trst_n low, which keeps the TAP in Test-Logic-Reset and clears MBIST_STATUS. A test that must keep an MBIST result across scan keeps trst_n high and tck still instead.
 
-The pin budgets of both modes are given in the constraints chapter, section Top ports. At SS in shift mode, the layout of run b8 leaves 5,631 ps of setup slack behind the scan inputs and 5,680 ps in front of scan_out against those budgets of 4,000 ps (static timing of run b8's layout and parasitics, made for this chapter).
+The pin budgets of both modes are given in the constraints chapter, section Top ports. At SS in shift mode, the layout of run b8 leaves 5,631 ps of setup slack behind the scan inputs and 5,680 ps in front of scan_out against those budgets of 4,000 ps (make doc-figures on run b8).
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ The TAP is timed on tck at 20 ns (50 MHz). tms and tdi are sampled on the rising
 Instruction register
 ~~~~~~~~~~~~~~~~~~~~
 
-The instruction register is 4 bits long and captures 0001. Source: RTL, and the gate-level simulation, which captured and shifted each register below with a marker behind it.
+The instruction register is 4 bits long and captures 0001. Source: RTL, and the gate-level simulation of make doc-figures on runs b7 and b8, which captured and shifted each register below with a marker behind it.
 
 ============  =========  =====================  ======  ==========
 Instruction   Code       Data register          Length  Capture
@@ -373,7 +373,7 @@ A run is stopped without DONE by trst_n, by Test-Logic-Reset through tms, or by 
 Run time
 ~~~~~~~~
 
-The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns and tck at 20 ns. Source: the gate-level simulation, which followed the controller's flops and slice 0's ports, and the top bench of run s11 for the last row.
+The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns and tck at 20 ns. Source: the gate-level simulation of make doc-figures on runs b7 and b8, which followed the controller's flops and slice 0's ports, and the top bench of run s11 for the last row.
 
 .. list-table::
    :header-rows: 1
