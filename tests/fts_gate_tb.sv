@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 module fts_gate_tb;
   import fts_pkg::*;
