@@ -1,18 +1,26 @@
 #!/bin/bash
 # the checks that run on every landing; each step runs even when an earlier one failed
+# Three lanes run side by side within 15 cores: the top's bench with mutants at 6 threads,
+# the slice's layout through placement and the top's synthesis at 6, and lint, the slice's
+# bench at 4 and the checks on the slice's placement.
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p $logs
+rm -f $logs/*.status
 source scripts/steps.sh
 
-step lint bash scripts/lint.sh
-step slice_function signoff run signoff/fts_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_slice -j 8
-step top_function signoff run signoff/fts_top.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_top -j 8
-step slice_place make fts_slice-place SLICE_VIEWS_FROM=place
-step floorplan make check-floorplan
-step slice_early signoff run signoff/fts_slice.toml --early build/fts_slice/5_place.odb --out build/ci/fts_slice.early -j 8
-step slice_modes make fts_slice-modes
-step top_synth make fts_top-synth SLICE_VIEWS_FROM=place
-step top_early signoff run signoff/fts_top.toml --early build/fts_top/synth.v --out build/ci/fts_top.early -j 8
+started=$(date +%s)
+lane top_function "signoff run signoff/fts_top.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_top -j 6"
+lane slice_place "make fts_slice-place SLICE_VIEWS_FROM=place" \
+  top_synth "make fts_top-synth SLICE_VIEWS_FROM=place" \
+  top_early "signoff run signoff/fts_top.toml --early build/fts_top/synth.v --out build/ci/fts_top.early -j 4"
+lane lint "bash scripts/lint.sh" \
+  slice_function "signoff run signoff/fts_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_slice -j 4" \
+  after slice_place \
+  floorplan "make check-floorplan" \
+  slice_early "signoff run signoff/fts_slice.toml --early build/fts_slice/5_place.odb --out build/ci/fts_slice.early -j 4" \
+  slice_modes "make fts_slice-modes"
+collect top_function slice_place top_synth top_early lint slice_function floorplan slice_early slice_modes
+echo "check took $(( $(date +%s) - started )) s"
 
 summary check

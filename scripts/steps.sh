@@ -33,6 +33,27 @@ spawn() {
   { "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status"; } &
 }
 
+# steps one after another in the background, given as name and command line pairs;
+# the pair "after NAME" waits for the step NAME of another lane to end
+lane() {
+  (
+    while [ $# -ge 2 ]; do
+      local name=$1 command=$2
+      shift 2
+      if [ "$name" = after ]; then
+        while [ ! -f "$logs/$command.status" ]; do
+          sleep 5
+        done
+        continue
+      fi
+      echo "== $name (started $(date +%H:%M:%S))"
+      rm -f "$logs/$name.status"
+      bash -c "$command" > "$logs/$name.log" 2>&1
+      echo $? > "$logs/$name.status"
+    done
+  ) &
+}
+
 collect() {
   wait
   local name
