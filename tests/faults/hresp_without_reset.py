@@ -1,0 +1,14 @@
+#!/usr/bin/env python3
+# deliberate test bug: the AHB-Lite error response flop of build/fts_top/final.v loses its
+# D connection, so that it keeps its power-up value through reset and hresp is unknown
+import pathlib
+import re
+
+from netlist import connect, fail
+
+path = pathlib.Path("build/fts_top/final.v")
+text = path.read_text()
+names = re.findall(r"^ SDF\S+ \\(u_ahb\.response_error\$\S*) ", text, re.M)
+if len(names) != 1:
+    fail(f"{len(names)} response_error flops in {path}")
+path.write_text(connect(text, names[0], "D", ""))
