@@ -17,19 +17,27 @@ echo "slice netlist: $slice"
 
 verilator_build $top $slice || fail "the testbench could not be built, see $checks/verilator/build.log"
 
-# a clean run, and one with a stuck bit planted in one macro
-fault=${MBIST_FAULT:-17}
+# a clean run, and runs with a stuck bit planted in one macro each
+# The macros number themselves in elaboration order, six a slice with the two descriptor
+# macros first. These twelve numbers plant a fault in every slice and in each of the six macro
+# positions twice, and each run must set that macro's FAIL bit alone.
+faults=${MBIST_FAULTS:-2 9 16 23 26 33 40 47 0 19 30 37}
+jobs=${MBIST_JOBS:-3}
+runs="clean"
 timeout ${MBIST_SECONDS:-300} $checks/verilator/obj/sim +test=mbist ${MBIST_PLUSARGS:-} > $work/clean.log 2>&1 &
-clean=$!
-timeout ${MBIST_SECONDS:-300} $checks/verilator/obj/sim +test=mbist +mbist_fault=$fault +expect_failures=1 > $work/fault.log 2>&1 &
-faulty=$!
-wait $clean
-clean_status=$?
-wait $faulty
-fault_status=$?
+for fault in $faults; do
+  while [ $(jobs -rp | wc -l) -ge $jobs ]; do
+    wait -n
+  done
+  timeout ${MBIST_SECONDS:-300} $checks/verilator/obj/sim +test=mbist +mbist_fault=$fault +expect_failures=1 \
+    > $work/fault_$fault.log 2>&1 &
+  runs="$runs fault_$fault"
+done
+wait
 
 verdicts=""
-for run in clean fault; do
+planted=""
+for run in $runs; do
   echo "$run run:"
   grep -E "^(ERROR|status|FAIL bit|[0-9]+ FAIL bits|fault planted|RESULT)" $work/$run.log | sed 's/^/  /'
   if ! grep -q "^RESULT PASS" $work/$run.log; then
@@ -39,8 +47,8 @@ for run in clean fault; do
       verdicts="$verdicts, $run run ended without a result"
     fi
   fi
+  planted="$planted$(grep -m1 -o 'slice [0-9]* macro [0-9]*' $work/$run.log | sed 's/^/, /')"
 done
-[ $clean_status -eq 124 ] && fail "the clean run timed out"
-[ $fault_status -eq 124 ] && fail "the run with +mbist_fault=$fault timed out"
+echo "faults planted in:${planted#,}"
 [ -z "$verdicts" ] && pass
 fail "${verdicts#, }"
