@@ -301,8 +301,8 @@ The slice is delivered to the top as a LEF abstract, three timing views and its 
    * - LEF abstract
      - CLASS BLOCK, 111.024 x 92.88 um. 346 signal pins on M5 along the south edge, 0.024 x 0.384 um, from 2.016 to 109.008 um. VDD and VSS on M5 straps, 93 shapes each. Obstructions on M1 to M5 over 0.54 to 110.484 by 0 to 92.363 um, so M6 and above are free over the slice.
    * - timing views, SS, TT and FF
-     - written one corner a session with the slice's clock tree propagated, so every arc carries the slice's insertion delay. No driving cell, derate or uncertainty, which the top applies itself. Every data input has a max_transition of 100 ps.
+     - written one corner a session with the slice's clock tree propagated, so every arc carries the slice's insertion delay. No driving cell, derate or uncertainty, which the top applies itself. Every data input has a max_transition of 100 ps, and every output a max_capacitance of 28.8 fF, where the weakest of the slice's output buffers reaches a 100 ps edge at SS.
    * - GDS
      - the slice's layout, which the top's GDS references. The register files have no layout in the kit and stay empty.
 
-The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because the views' input limit is 100 ps, the top's repair buffers any net that would reach a slice input with a slower edge. The top's sign-off compares the views with the LEF and found no difference (run s11), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (runs s10 and s13).
+The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because of these limits, the top's repair buffers any net that would reach a slice input with a slower edge, and any long wire that a slice output would drive. The top's sign-off compares the views with the LEF and found no difference (run s11), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (runs s10 and s13).

@@ -242,3 +242,26 @@ Electrical stays open on five pins at SS, the worst place16147/A at 0.362 ns aga
 The project's scripts passed on run b8's netlists: xcheck (27 control outputs known at 1,352 edges after reset), scan-sim (all eight chains, 4,180 to 4,188 flops), mbist-sim (a clean run, and the planted fault in slice 2's state macro 3 setting FAIL bit 18 alone), targets (SLVT 5.4%, insertion delay 177.6 to 438.8 ps at SS, 246.5 ps of skew counting the slices' pins, aspect ratio 1.85, channels 10.8 um) and the chain and floorplan checks.
 
 Its drc check ran the kit's deck on 265 of the die's 1,323 windows in about an hour and found no marker outside the 16 rules that stock blocks break too (114,878 markers there), where run s6 had found 915 M6.W.2 and 167 V7.M7.EN.1 markers in the grid's via stacks. The drc and levels checks failed only on their pending rows, which were then removed; run s13 (--only levels) passed. The record check failed on the cell area (6,530 um2, recorded 6,375.2) and the setup slack (+25.9 ps, recorded 0.0), which the rebuild moved, and runs/signoff.csv now holds run s11's figures. No full run has been made since these rows and figures changed. Excerpt: runs/fts_top_signoff_s11.txt.
+
+Fixes ahead of the clean run
+----------------------------
+
+The five slew misses of run s11 had one cause in the views and one in the margin. write_timing_model gives a block's outputs no load limit, so the top saw no limit at slice 7's scan_out pins, whose output buffers (BUFx3) then drove 160 um of M5, M3 and M2 to buffers beside the north edge. The global routes read the far end at 243.6 ps and the extraction at 361.7 ps. Over every top pin above 280 ps, the extracted slew was 1.32 times the estimate at the median and 1.61 at the worst, so repair's 20% margin could not hold. The views now give every slice output a max_capacitance of 28.8 fF, the top repairs slew 30% below the limit, the route stage repairs slew and load once more after its timing repair, and it stops before detailed routing if any pin is over its limit. Trial c1 (run b8's stitched database with these changes, to global route) buffered 840 nets, met setup by 3.1 ps and hold by 9.9 ps at FF, and left no pin over its limit. Excerpt: runs/fts_top_electrical_b8.txt.
+
+The top's registers met the slices' flops on average (mean slice pin 250 ps plus the view's 157 ps of internal latency, against a register median of 415 ps at SS), but the slices' own pins spread from 201 to 299 ps, because the tree builder drove each half's four slices from one buffer at a quarter point of the row of clock pins. The boundary paths kept at least 108 ps of setup slack, and the spread showed only as hold on paths out of slices 2 and 3 (7.2 ps into the crossbar's buffers). flow/fts_top/cts_edits.tcl now gives each column's two slices a buffer midway between their pins and moves each half's feeding buffer midway between its columns. Trial c2 put the eight pins within 1.2 ps of each other (267.6 to 268.8 ps at SS, placement parasitics). Excerpt: runs/fts_top_clock_b8.txt.
+
+Clean run r1
+------------
+
+Run r1 is one `make signoff` on a clean clone of commit e09363c, with build/ linked to an empty folder, back-end stages at 12 threads and the slice's sign-off at 3 beside the top's back end. The slice's layout came out as in run b7, stage by stage (the router's violation counts 11,841, 1,822, 1,517, 80, 15, 7, 7 and 0 match), in 64 minutes from synthesis to views, of which 47 were routing.
+
+::
+
+  stage           final
+  cells           30965 (and 1439 taps, 38171 fill)
+  utilization     52.6 % (cells, taps and macros over the core)
+  SLVT            7.9 %
+  setup SS        WNS 39.3 ps, TNS 0.0 ps
+  hold FF         WNS 9.2 ps, TNS 0.0 ps
+
+The slice's sign-off (39 minutes at 3 threads, --record) gave SIGNOFF PASS with 27 checks: setup +39.3 ps and hold +9.2 ps, drop 0.20% on VDD and 0.22% on VSS, 36.5 mW in the workload, now with the register files' view alone. Its lock check was not applicable in the clone, which has no reference lock beside it, and `signoff lock` in the project's own checkout passes (LOCK PASS). Excerpt: runs/fts_slice_signoff_r1.txt.

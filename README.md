@@ -54,12 +54,20 @@ The project needs the machine's sign-off command `signoff`, which judges every l
 | `make flow` | synthesis to placement of both levels |
 | `make layout` | clock tree, routing (with the top's edits on the global routes), the top's threshold-voltage swap stage, and GDS of both levels |
 | `make pictures` | pictures of both final layouts |
+| `make views` | the hand-off views of both levels from their final databases (below) |
+| `make pin-order` | each level's pins with side, layer, position and order, and the check of the top's south edge |
+| `make chain-files` | each level's scan chains, flop by flop in shift order, from the final netlists |
+| `make doc-figures` | the figures of the test and integration chapters, from a build folder |
 
 The test command of CI is `make check`, which `.ci/run` calls. The build folder can be a link to a scratch disk, and every result rebuilds from the committed files.
 
+## Hand-off views
+
+`make views` writes into build/views, for fts_slice and for fts_top: the GDS, the LEF abstract, Liberty at SS, TT and FF (each written in an OpenROAD session with its corner alone and without the clock port's driving cell), the netlist, SPEF for each corner and the SDC of each mode (func, shift, capture, mbist). It then reads every view back into OpenROAD and fails if one is missing or does not read. The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. VIEWS_FROM names another build folder. No view is committed.
+
 ## Documents
 
-doc/specification.rst is the specification with its floorplan, outline and clocking, doc/interface.rst the ports, registers and protocols of both levels, doc/design_review.rst the review table, doc/constraints.rst the derivation of the timing budgets, and doc/model_findings.rst what the Murphi models check. runs/ holds the run records: runs/index.rst, runs/synthesis_size.rst, runs/placement.rst and runs/backend.rst.
+doc/specification.rst is the specification with its floorplan, outline and clocking, doc/interface.rst the ports, registers and protocols of both levels, doc/design_review.rst the review table, doc/constraints.rst the derivation of the timing budgets, doc/model_findings.rst what the Murphi models check, doc/test.rst the scan chains, TAP and MBIST procedure for the test team, and doc/integration.rst the outline, clocks, resets, budgets, supplies and layers for chip integration. runs/ holds the run records: runs/index.rst, runs/synthesis_size.rst, runs/placement.rst and runs/backend.rst.
 
 ## Status
 
