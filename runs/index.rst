@@ -42,6 +42,9 @@ s12  b7595e3    fts_top    ir              -         -          -       -       
 s13  9c1620b    fts_top    levels          -         -          -       -         -      -            --only levels after the rows for drc and levels were removed: PASS
 c1   (scratch)  fts_top    global route    +3.1      0          9.9     0         -      71.5%        b8's stitched top, slice outputs held to 28.8 fF, slew margin 30%; no pin over its limit
 c2   (scratch)  fts_top    clock tree      -10.1     -90.5      10.0    -         -      71.4%        column buffer for each slice pair: slice clock pins 267.6 to 268.8 ps (c1: 221.2 to 339.4)
+r1   e09363c    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        make signoff on a clean clone, 12 threads; as run b7 stage by stage, 47 min routing
+r1   e09363c    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        SIGNOFF PASS, 27 checks, -j 3 beside the top's back end; drop 0.20% and 0.22%, 36.5 mW
+r1   e09363c    fts_top    final, routed   +15.6     0          4.8     0         0      71.5%        slice pins balanced, 43,355 cells (b8: 43,200); detailed route 1 h 57 min at 12 threads
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.
