@@ -265,3 +265,16 @@ Run r1 is one `make signoff` on a clean clone of commit e09363c, with build/ lin
   hold FF         WNS 9.2 ps, TNS 0.0 ps
 
 The slice's sign-off (39 minutes at 3 threads, --record) gave SIGNOFF PASS with 27 checks: setup +39.3 ps and hold +9.2 ps, drop 0.20% on VDD and 0.22% on VSS, 36.5 mW in the workload, now with the register files' view alone. Its lock check was not applicable in the clone, which has no reference lock beside it, and `signoff lock` in the project's own checkout passes (LOCK PASS). Excerpt: runs/fts_slice_signoff_r1.txt.
+
+The top's back end took 2 h 51 min. Synthesis gave 37,444 cells, as in run b8. The clock-tree edit gave each slice column its buffer and moved the two feeding buffers to 65.5 and 309.2 um, and removed the repair buffer that the far column of the west half no longer used. The route stage's edits moved the latches and tie cells, split twelve clock leaves, and buffered 407 nets with test_mode released; the stage's repair then buffered 159 more, and the repair after timing repair found 2 slews over its margin. No pin was over its slew or load limit on the global routes. Detailed routing took 1 h 57 min at twelve threads (19,820, 3,401, 2,441, 45, then 6, 6 and 0 violations).
+
+============  =========  =========  =========  =========  ====================================
+Stage         Setup SS   Hold SS    Hold FF    Overflow   Notes
+============  =========  =========  =========  =========  ====================================
+clock tree    -10.9      +11.8      +9.8       -          mean register latency 392.9 ps at SS
+global route  -14.2      +28.5      +10.0      0          after the edits and repairs
+swap          +19.0      +9.0       +4.8       -          3 cells to SLVT, 9 to a slower flavour
+final         +15.6      +12.1      +4.8       -          43,355 cells, 71.5%, SLVT 5.7%
+============  =========  =========  =========  =========  ====================================
+
+The worst setup path at global route ran from the hsel port to the AHB-Lite read lanes (-14.2 ps), whose registers are clocked 50 ps ahead of the registers' mean. On the extracted parasitics of the swap stage, after its three swaps, the worst setup path was g_link[6]'s buffer head (+19.0 ps), and the worst hold path a scan input of the same buffer (+4.8 ps at FF). On the final database and its parasitics, with the flow's views, no pin was over its slew or capacitance limit, and the worst slew was 309.0 ps at place12342/A.
