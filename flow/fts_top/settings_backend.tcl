@@ -16,10 +16,11 @@ set macro_clock_buffer {}
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 25
-# Extracted slews at the top ran up to 1.48 times the global route's estimate on long wires
-# (run b8, slews over 280 ps: median ratio 1.32), so slew repair aims 30% below the limit.
-set slew_margin 30
-set cap_margin 20
+# Extracted slews and loads at the top ran up to 1.48 times the global route's estimate on long
+# wires (run b8, slews over 280 ps; run r1, slice outputs over 20 fF, where 20% of margin left
+# u_slice1/sw_rdata[6] at 29.54 fF against 28.8), so repair aims 35% below both limits.
+set slew_margin 35
+set cap_margin 35
 
 # routing
 set routing_adjustments {M2-M7 0.25}
