@@ -14,25 +14,25 @@ Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c
 | picks per slice per cycle | 2.0 | 2.00 (2.00 with one-burst VOQs) | slice bench test=workload, run s8 |
 | credit grant to burst command | at most 20 cycles | 18 | top bench test=latency, runs s6 and s11 |
 | VOQs | 8,192 | 8,192 (SLICE_VOQS 1,024) | runs/synthesis_size.rst |
-| slice cells (estimate 22,000) | 44,000 planned, 1.5 times at synthesis | 30,834 synthesized, 30,965 placed and routed | runs s8 and b7 |
-| top cells without slices (estimate 14,000) | 28,000 planned, 1.5 times at synthesis | 37,444 synthesized, 43,200 routed | run b8 |
+| slice cells (estimate 22,000) | 44,000 planned, 1.5 times at synthesis | 30,834 synthesized, 30,965 placed and routed | run r1 |
+| top cells without slices (estimate 14,000) | 28,000 planned, 1.5 times at synthesis | 37,444 synthesized, 43,355 routed | run r1 |
 | slice setup at SS, placed and stitched | within 55 ps of 1.111 ns | +1.3 ps in func, capture and mbist, +891.7 ps in shift | run p3 |
 | top setup at SS, placed and stitched | within 55 ps of 1.111 ns | -48.1 ps in func, capture and mbist, +574.1 ps in shift | run p5 |
-| slice setup and hold, signed off (estimate) | met in every mode and corner | setup +39.3 ps, hold +9.2 ps | run s8 |
+| slice setup and hold, signed off (estimate) | met in every mode and corner | setup +39.3 ps, hold +9.2 ps | run r1 (SIGNOFF PASS) |
 | top setup and hold, sign-off views (estimate) | met in every mode and corner | met: 72 of 72 items, setup +25.9 ps at SS, hold +3.8 ps at FF | run s11 |
 | flat timing across both levels (estimate) | met in every mode and corner | setup +25.9 ps at SS, hold +5.1 ps at FF | make flat-timing on run s11's layout and parasitics (runs/flat_timing_b8.txt) |
-| slice static drop (estimate) | 0.4% | 0.20% on VDD, 0.22% on VSS | runs s8 and s10 (run s3: 1.81%) |
+| slice static drop (estimate) | 0.4% | 0.20% on VDD, 0.22% on VSS | run r1 (run s3: 1.81%) |
 | top static drop (estimate) | 2.0% | 1.58% on VDD, 1.48% on VSS | runs s11 and s12 (run s6: 7.17% and 7.35%) |
-| slice utilization | 53% | 52.6% routed | run b7 |
-| channels between slices | at most 12 um | 10.8 um | make targets on run b8 |
+| slice utilization | 53% | 52.6% routed | run r1 |
+| channels between slices | at most 12 um | 10.8 um | make targets on run r1 |
 | top outline | four slices across, two up | 482.11 x 260.28 um, 125,484 um2, aspect ratio 1.85 | doc/specification.rst, Floorplan |
-| SLVT share | at most 32% | 7.9% slice, 5.4% top, routed | make targets on runs b7 and b8 |
-| scan chains | 8 per level, lengths within 3% | slice 405 or 406 flops; top chains 4,180 to 4,188 flops (940 of the top's own), all shifted on the final netlists | runs b7 and b8, make scan-sim |
-| MBIST through the TAP | passes, and flags a planted fault | clean run passed; a fault planted in slice 2's state macro 3 set FAIL bit 18 alone, on the final netlists | make mbist-sim on runs b7 and b8 |
-| clock at the slice | planned from the floorplan | latency 191 ps, skew 16 ps at SS, clock slew 32.9 ps at TT, signed off | runs s8 and s10 |
-| clock at the top | balanced against the slices | insertion 177.6 to 438.8 ps at SS, 246.5 ps setup skew counting the slices' pins; clocks pass | make targets on run b8 with its parasitics, run s11 |
+| SLVT share | at most 32% | 7.9% slice, 5.7% top, routed | make targets on run r1 |
+| scan chains | 8 per level, lengths within 3% | slice 405 or 406 flops; top chains 4,180 to 4,188 flops (940 of the top's own), all shifted on the final netlists | run r1, make scan-sim and make chain-files (runs/r1/chains) |
+| MBIST through the TAP | passes, and flags a planted fault | clean run passed; a fault planted in slice 2's state macro 3 set FAIL bit 18 alone, on the final netlists | make mbist-sim in run r1 |
+| clock at the slice | planned from the floorplan | latency 191 ps, skew 10 ps at the port registers at SS, clock slew 32.9 ps at TT, signed off | run r1 |
+| clock at the top | balanced against the slices | slice clock pins 218.7 to 259.8 ps at SS (run b8: 201.3 to 298.6) against a register median of 403.4 ps, with 157 ps inside the slice | make targets on run r1 with its parasitics |
 | mutants caught, slice | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run s8 |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (one more proved equivalent); the three survivors are in runs/fts_top_mutant_survivors.txt | bench of commit 0f73307 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (one more proved equivalent); survivors 12 and 95 are in runs/fts_top_mutant_survivors.txt | bench of commit 97e3f43, signoff --only mutants |
 | RTL coverage, slice | 90% lines and branches | 100% and 100% | run s8 |
 | RTL coverage, top | 90% lines and branches | 99.63% and 95.79% | runs s11 and 0f73307's bench |
 
@@ -71,13 +71,15 @@ doc/specification.rst is the specification with its floorplan, outline and clock
 
 RTL freeze is declared at commit b8d896a. From then on an RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification, interface and review table; both Murphi models; the RTL of both levels, which lints at 768, 1,024 and 1,280 VOQs per slice; both benches with mutants and coverage, in CI; constraints for every mode; the flow from synthesis to GDS at both levels, with the scan chains, the clock trees, the slice's views and the top's swap stage; placement of both levels within 55 ps in every mode; the `make signoff` target; the slice's sign-off (runs s8 and s10, SIGNOFF PASS); a complete sign-off run of the top (run s6) and one on the rebuilt top (run s11); the top's static drop, drc and levels checks; flat timing across both levels; the project's scripts on the final netlists of runs b7 and b8 (xcheck, scan-sim, mbist-sim, flat-timing, targets, the chain and floorplan checks pass).
+Closed: the specification, interface and review table; both Murphi models; the RTL of both levels, which lints at 768, 1,024 and 1,280 VOQs per slice; both benches with mutants and coverage, in CI, with the descriptor latency specified and tested; constraints for every mode; the flow from synthesis to GDS at both levels, with the scan chains, the clock trees (the top's with a buffer for each slice column), the slice's views (slew limit on inputs, load limit on outputs), the check of slews and loads on the global routes and the top's swap stage; `make signoff`, which builds the slice, then the top beside the slice's sign-off, redoes only the stages whose inputs changed and skips a level's sign-off that passed on unchanged inputs; one clean run of it (run r1), in which fts_slice gives SIGNOFF PASS; the hand-off views, pin tables, chain files and the test and integration chapters; a planted fault for each of the project's own checks; CI in three lanes.
 
 Open, each with its figure in signoff/pending:
 
-* five pins of the top with slews up to 0.362 ns at SS (run s11), on nets from slice 7's outputs to buffers 157 um away in the top row; these nets need a buffer beside the slice pin, which takes another detailed route;
-* a full sign-off run after the pending rows for ir, drc and levels were removed and the moved figures recorded, which with the five pins above open would read SIGNOFF OPEN, not PASS;
-* `make signoff` has not yet been run from a clean checkout since the ECO stage was replaced; its stages ran one at a time in runs b7, b8 and s10 to s11;
-* three mutant survivors at the top: two are equivalent and one changes only latency under contention, which the specification does not bound (runs/fts_top_mutant_survivors.txt).
+* fts_top is not signed off. In run r1 its only miss so far is one load of 29.54 fF at u_slice1/sw_rdata[6] against the views' 28.8 fF, which the global routes read at 22.41 fF; repair's margins at the top are now 35% (runs/fts_top_electrical_r1.txt), and the top's route stage and sign-off must run again;
+* a clean `make signoff` that passes at both levels is still to be made, and release 1.0 waits for it;
+* the slices' clock pins still spread over 41.1 ps at SS in run r1 (218.7 ps in the west half, about 255 ps in the east), down from 97.3 ps in run b8, although the tree's two halves are laid out alike; the cause is not yet found;
+* the test and integration chapters carry the figures of runs b7, b8 and s11, and are refreshed with `make doc-figures` from the release run;
+* the pin-order script checks the top's south edge alone, and the project's simulations keep fixed time-outs that a loaded machine can exceed;
+* two mutant survivors at the top: 95 is argued equivalent, and 12's equivalence proof was not decided (runs/fts_top_mutant_survivors.txt).
 
 `signoff` is the project's sign-off and is named here as a tool the project needs. No check of it was found wrong, so signoff/pending holds no 'tool:' row.
