@@ -28,7 +28,7 @@ Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c
 | top outline | four slices across, two up | 482.11 x 260.28 um, 125,484 um2, aspect ratio 1.85 | doc/specification.rst, Floorplan |
 | SLVT share | at most 32% | 7.9% slice, 5.7% top, routed | make targets on run r1 |
 | scan chains | 8 per level, lengths within 3% | slice 405 or 406 flops; top chains 4,180 to 4,188 flops (940 of the top's own), all shifted on the final netlists | run r1, make scan-sim and make chain-files (runs/r1/chains) |
-| MBIST through the TAP | passes, and flags a planted fault | clean run passed; a fault planted in slice 2's state macro 3 set FAIL bit 18 alone, on the final netlists | make mbist-sim in run r1 |
+| MBIST through the TAP | passes, and flags a planted fault | clean run passed; twelve faults, planted one a run in every slice and twice in each of the six macro positions, each set its own FAIL bit alone, on the final netlists | make mbist-sim of commit 238a48b on run r1's netlists (the run's own, of one fault, passed too) |
 | clock at the slice | planned from the floorplan | latency 191 ps, skew 10 ps at the port registers at SS, clock slew 32.9 ps at TT, signed off | run r1 |
 | clock at the top | balanced against the slices | slice clock pins 218.7 to 259.8 ps at SS (run b8: 201.3 to 298.6) against a register median of 403.4 ps, with 157 ps inside the slice | make targets on run r1 with its parasitics |
 | mutants caught, slice | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run s8 |
