@@ -45,6 +45,7 @@ c2   (scratch)  fts_top    clock tree      -10.1     -90.5      10.0    -       
 r1   e09363c    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        make signoff on a clean clone, 12 threads; as run b7 stage by stage, 47 min routing
 r1   e09363c    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        SIGNOFF PASS, 27 checks, -j 3 beside the top's back end; drop 0.20% and 0.22%, 36.5 mW
 r1   e09363c    fts_top    final, routed   +15.6     0          4.8     0         0      71.5%        slice pins balanced, 43,355 cells (b8: 43,200); detailed route 1 h 57 min at 12 threads
+r1   e09363c    fts_top    sign-off        +12.2     0          4.8     0         0      71.5%        SIGNOFF FAIL: 27 passed, electrical failed on one load (29.54 fF against 28.8); drop 1.37%, 308.2 mW
 c3   (scratch)  fts_top    global route    -14.1     -204.3     10.0    0         -      71.6%        run r1's clock tree with 35% margins: 43,720 cells, slice outputs at most 18.6 fF (r1: 22.6)
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 

@@ -9,7 +9,7 @@ fts_slice,excepted_endpoints,0
 fts_slice,exceptions,8
 fts_slice,hold_slack_ns,0.009188
 fts_slice,period_ns,1.111
-fts_slice,power_mw,41.8935
+fts_slice,power_mw,36.4935
 fts_slice,setup_slack_ns,0.039289
 fts_slice,synth_cells,30834
 fts_slice,timed_endpoints,29500
@@ -18,16 +18,16 @@ fts_top,bench_commands_per_cycle,8
 fts_top,bench_cycles,9431
 fts_top,bench_grant_to_command_cycles,18
 fts_top,bench_max_grant_to_command_cycles,18
-fts_top,cell_area_um2,6530
+fts_top,cell_area_um2,6580.13
 fts_top,core_area_um2,124683
 fts_top,die_area_um2,125484
 fts_top,excepted_endpoints,1610
 fts_top,exceptions,17
-fts_top,hold_slack_ns,0.003805
+fts_top,hold_slack_ns,0.004777
 fts_top,max_delays_ns,1
 fts_top,period_ns,1.111
-fts_top,power_mw,351.352
-fts_top,setup_slack_ns,0.025909
+fts_top,power_mw,308.226
+fts_top,setup_slack_ns,0.012193
 fts_top,synth_cells,37436
 fts_top,timed_endpoints,69213
-fts_top,wire_length_um,665859
+fts_top,wire_length_um,666465

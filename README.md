@@ -4,25 +4,25 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 ![fts_top, routed (run r1): eight slices around the spine, with the top's clock tree](runs/fts_top_final.png)
 
-Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c, which rebuilt both levels from synthesis to GDS and ran `signoff run` at both levels and the project's scripts. fts_slice gives SIGNOFF PASS there with 27 checks. The top's layout of run r1 met setup by 15.6 ps at SS and hold by 4.8 ps at FF in the flow, with no routing violation, and its sign-off run and the project's scripts on it were still running when this was written. Until they end, the top's figures below are those of run b8 and its sign-off run s11, whose only miss, five pins of slew up to 0.362 ns, has been fixed at its cause (runs/fts_top_electrical_b8.txt). The open items stand in signoff/pending with their figures.
+Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c, which rebuilt both levels from synthesis to GDS and ran `signoff run` at both levels and the project's scripts. fts_slice gives SIGNOFF PASS there with 27 checks. fts_top is not signed off: its sign-off run in r1 gives SIGNOFF FAIL with 27 checks passed, among them slack in every mode and corner (setup +12.2 ps at SS, hold +4.8 ps at FF), clocks, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants and coverage, and electrical failed on one load of 29.54 fF against 28.8 fF. Run b8's five slew misses are gone. The fix for the load is committed (f3ba090) and the top's back end and sign-off must run again. The project's scripts passed on run r1's netlists. The open items stand in signoff/pending with their figures.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| burst commands per cycle, all links ready | 8.0 | 8.00 | top bench test=workload, runs s6 and s11 |
+| burst commands per cycle, all links ready | 8.0 | 8.00 | top bench test=workload, run r1 |
 | picks per slice per cycle | 2.0 | 2.00 (2.00 with one-burst VOQs) | slice bench test=workload, run s8 |
-| credit grant to burst command | at most 20 cycles | 18 | top bench test=latency, runs s6 and s11 |
+| credit grant to burst command | at most 20 cycles | 18 | top bench test=latency, run r1 |
 | VOQs | 8,192 | 8,192 (SLICE_VOQS 1,024) | runs/synthesis_size.rst |
 | slice cells (estimate 22,000) | 44,000 planned, 1.5 times at synthesis | 30,834 synthesized, 30,965 placed and routed | run r1 |
 | top cells without slices (estimate 14,000) | 28,000 planned, 1.5 times at synthesis | 37,444 synthesized, 43,355 routed | run r1 |
 | slice setup at SS, placed and stitched | within 55 ps of 1.111 ns | +1.3 ps in func, capture and mbist, +891.7 ps in shift | run p3 |
 | top setup at SS, placed and stitched | within 55 ps of 1.111 ns | -48.1 ps in func, capture and mbist, +574.1 ps in shift | run p5 |
 | slice setup and hold, signed off (estimate) | met in every mode and corner | setup +39.3 ps, hold +9.2 ps | run r1 (SIGNOFF PASS) |
-| top setup and hold, sign-off views (estimate) | met in every mode and corner | met: 72 of 72 items, setup +25.9 ps at SS, hold +3.8 ps at FF | run s11 |
+| top setup and hold, sign-off views (estimate) | met in every mode and corner | met: 72 of 72 items, setup +12.2 ps at SS, hold +4.8 ps at FF | run r1 |
 | flat timing across both levels (estimate) | met in every mode and corner | setup +25.9 ps at SS, hold +5.1 ps at FF | make flat-timing on run s11's layout and parasitics (runs/flat_timing_b8.txt) |
 | slice static drop (estimate) | 0.4% | 0.20% on VDD, 0.22% on VSS | run r1 (run s3: 1.81%) |
-| top static drop (estimate) | 2.0% | 1.58% on VDD, 1.48% on VSS | runs s11 and s12 (run s6: 7.17% and 7.35%) |
+| top static drop (estimate) | 2.0% | 1.37% on VDD, 1.29% on VSS | run r1 (run s6: 7.17% and 7.35%) |
 | slice utilization | 53% | 52.6% routed | run r1 |
 | channels between slices | at most 12 um | 10.8 um | make targets on run r1 |
 | top outline | four slices across, two up | 482.11 x 260.28 um, 125,484 um2, aspect ratio 1.85 | doc/specification.rst, Floorplan |
@@ -34,7 +34,7 @@ Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c
 | mutants caught, slice | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run s8 |
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (one more proved equivalent); survivors 12 and 95 are in runs/fts_top_mutant_survivors.txt | bench of commit 97e3f43, signoff --only mutants |
 | RTL coverage, slice | 90% lines and branches | 100% and 100% | run s8 |
-| RTL coverage, top | 90% lines and branches | 99.63% and 95.79% | runs s11 and 0f73307's bench |
+| RTL coverage, top | 90% lines and branches | 99.63% and 95.79% | run r1 |
 
 Each figure names its run, and runs/index.rst gives every layout run with its commit. Timing figures rest on the typical-only views of the register files, so they are estimates. Sign-off takes each register file's power from its timing view alone, about 4.97 mW an instance in the bench workload, which is above the specification's estimates of 1.1 and 0.5 mW: the drop and power figures rest on that typical-only view, so they are estimates and upper bounds.
 
