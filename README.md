@@ -4,7 +4,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 ![fts_top, routed (run r1): eight slices around the spine, with the top's clock tree](runs/fts_top_final.png)
 
-Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c, which rebuilt both levels from synthesis to GDS and ran `signoff run` at both levels and the project's scripts. fts_slice gives SIGNOFF PASS there with 27 checks. fts_top is not signed off: its sign-off run in r1 gives SIGNOFF FAIL with 27 checks passed, among them slack in every mode and corner (setup +12.2 ps at SS, hold +4.8 ps at FF), clocks, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants and coverage, and electrical failed on one load of 29.54 fF against 28.8 fF. Run b8's five slew misses are gone. The fix for the load is committed (f3ba090) and the top's back end and sign-off must run again. The project's scripts passed on run r1's netlists. The open items stand in signoff/pending with their figures.
+Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c, which rebuilt both levels from synthesis to GDS and ran `signoff run` at both levels and the project's scripts. fts_slice gives SIGNOFF PASS there with 27 checks. fts_top is not signed off: its sign-off run in r1 gives SIGNOFF FAIL with 27 checks passed, among them slack in every mode and corner (setup +12.2 ps at SS, hold +4.8 ps at FF), clocks, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants and coverage, and electrical failed on one load of 29.54 fF against 28.8 fF. Run b8's five slew misses are gone. The fix for the load is committed (f3ba090) and the top's back end and sign-off must run again. On run r1's netlists xcheck, mbist-sim, scan-sim, targets and the chain and floorplan checks passed; flat timing was still running when this was written. The open items stand in signoff/pending with their figures.
 
 ## Targets and results
 
