@@ -281,4 +281,4 @@ The worst setup path at global route ran from the hsel port to the AHB-Lite read
 
 The top's sign-off in run r1 (-j 12, --record, about 65 minutes) gave SIGNOFF FAIL with 27 checks passed and electrical failed. Slack passes in all 72 items, setup +12.2 ps at SS (cmd6_ready into g_link[6]'s buffer head) and hold +4.8 ps at FF (a scan input of the same buffer). Clocks pass, with a port skew of 51.6 ps against 55.6 ps and a clock slew of 56.6 ps at TT against 60 ps. The drop is 1.37% on VDD and 1.29% on VSS, power 308.2 mW in the workload, drc found no judged marker on 265 windows, and lvs, routing, bench, coverage, mutants and levels pass. Every slew item passes, so the misses of run b8 are gone, but the new load limit at the slices' outputs failed on one pin, u_slice1/sw_rdata[6] at 29.54 fF against 28.8 fF. The global routes had read it at 22.41 fF, under the 20% margin's target; the slice outputs over 20 fF extract up to 1.48 times their estimate, so the top's margins are now 35%, and trial c3 (run r1's clock tree, to global route) holds every slice output to 18.6 fF there at no cost in slack. Excerpts: runs/fts_top_signoff_r1.txt and runs/fts_top_electrical_r1.txt.
 
-The project's checks in run r1 (scripts of commit e09363c) passed: xcheck, mbist-sim (a clean run and one planted fault), scan-sim, targets, both chain checks and the floorplan check. mbist-sim of commit 238a48b, with twelve planted faults, passed on the same netlists.
+The project's checks in run r1 (scripts of commit e09363c) passed: xcheck, mbist-sim (a clean run and one planted fault), scan-sim, targets, both chain checks, the floorplan check and flat timing across both levels (setup +21.5 ps at SS, hold +4.0 ps at FF, runs/flat_timing_r1.txt). The whole `make signoff` took 5 h 10 min and ended with 5 steps passed and the top's sign-off failed. mbist-sim of commit 238a48b, with twelve planted faults, passed on the same netlists.

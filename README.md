@@ -4,7 +4,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 ![fts_top, routed (run r1): eight slices around the spine, with the top's clock tree](runs/fts_top_final.png)
 
-Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c, which rebuilt both levels from synthesis to GDS and ran `signoff run` at both levels and the project's scripts. fts_slice gives SIGNOFF PASS there with 27 checks. fts_top is not signed off: its sign-off run in r1 gives SIGNOFF FAIL with 27 checks passed, among them slack in every mode and corner (setup +12.2 ps at SS, hold +4.8 ps at FF), clocks, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants and coverage, and electrical failed on one load of 29.54 fF against 28.8 fF. Run b8's five slew misses are gone. The fix for the load is committed (f3ba090) and the top's back end and sign-off must run again. On run r1's netlists xcheck, mbist-sim, scan-sim, targets and the chain and floorplan checks passed; flat timing was still running when this was written. The open items stand in signoff/pending with their figures.
+Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c, which rebuilt both levels from synthesis to GDS and ran `signoff run` at both levels and the project's scripts. fts_slice gives SIGNOFF PASS there with 27 checks. fts_top is not signed off: its sign-off run in r1 gives SIGNOFF FAIL with 27 checks passed, among them slack in every mode and corner (setup +12.2 ps at SS, hold +4.8 ps at FF), clocks, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants and coverage, and electrical failed on one load of 29.54 fF against 28.8 fF. Run b8's five slew misses are gone. The fix for the load is committed (f3ba090) and the top's back end and sign-off must run again. On run r1's netlists xcheck, mbist-sim, scan-sim, flat-timing (setup +21.5 ps at SS, hold +4.0 ps at FF), targets and the chain and floorplan checks passed. The whole `make signoff` took 5 h 10 min. The open items stand in signoff/pending with their figures.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ Run r1 is the release run: one `make signoff` on a clean clone of commit e09363c
 | top setup at SS, placed and stitched | within 55 ps of 1.111 ns | -48.1 ps in func, capture and mbist, +574.1 ps in shift | run p5 |
 | slice setup and hold, signed off (estimate) | met in every mode and corner | setup +39.3 ps, hold +9.2 ps | run r1 (SIGNOFF PASS) |
 | top setup and hold, sign-off views (estimate) | met in every mode and corner | met: 72 of 72 items, setup +12.2 ps at SS, hold +4.8 ps at FF | run r1 |
-| flat timing across both levels (estimate) | met in every mode and corner | setup +25.9 ps at SS, hold +5.1 ps at FF | make flat-timing on run s11's layout and parasitics (runs/flat_timing_b8.txt) |
+| flat timing across both levels (estimate) | met in every mode and corner | setup +21.5 ps at SS, hold +4.0 ps at FF | make flat-timing in run r1 (runs/flat_timing_r1.txt) |
 | slice static drop (estimate) | 0.4% | 0.20% on VDD, 0.22% on VSS | run r1 (run s3: 1.81%) |
 | top static drop (estimate) | 2.0% | 1.37% on VDD, 1.29% on VSS | run r1 (run s6: 7.17% and 7.35%) |
 | slice utilization | 53% | 52.6% routed | run r1 |
