@@ -52,6 +52,10 @@ spawn project_checks bash -c '
   make -j 1 check-chains CHAIN_LEVEL=fts_top || status=1
   echo "== floorplan"
   make -j 1 check-floorplan || status=1
+  echo "== hand-off views, pin order and chain files"
+  make -j 1 views || status=1
+  make -j 1 pin-order || status=1
+  make -j 1 chain-files || status=1
   exit $status'
 collect top_signoff project_checks
 
