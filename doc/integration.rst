@@ -88,7 +88,7 @@ Each group lies above its column of slices, and fabric_rst_n enters in the chann
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
 
-The order of the south edge is checked by the pin-order script, scripts/pin_order.py, against the interface groups: group j above column j holds cmd(2j), enq(j), cmd(2j+1) and crd(j), west to east. Each port keeps its valid, ready and data pins together.
+The order of the south edge is checked by the pin-order script, scripts/pin_order.py, against the interface groups: group j above column j holds cmd(2j), enq(j), cmd(2j+1) and crd(j), west to east. Each port keeps its valid, ready and data pins together. The same script checks the slice's edge: every signal pin of fts_slice stands on its south edge in the group order of the slice's floorplan settings (fabric_clk, rst_n, slice_id, clear_done, enq, crd, sw, dsc0, dsc1, acc, cfg, bist, scan_in, scan_out, scan_en, test_mode, west to east), each bus in one run with its bits ascending. It was seen to fail on the slice's final DEF with fabric_clk and test_mode swapped and with two bits of sw_rdata swapped (layout of run r2).
 
 Clocks
 ------

@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import csv
+import fnmatch
 import re
 import sys
 
@@ -275,11 +276,63 @@ def check_south_edge(pins, top, slice_design):
     return misses
 
 
+def slice_port_order(settings):
+    # the group order of the slice's south edge, as its floorplan places the ports
+    with open(settings) as handle:
+        match = re.search(r"^set port_order \{([^}]*)\}", handle.read(), re.M)
+    if not match or not match.group(1).split():
+        raise Failure(f"{settings}: no port_order list")
+    return match.group(1).split()
+
+
+def check_slice_edge(pins, port_order):
+    # every port on the south edge, in the group order west to east; each bus in one run, bits ascending
+    misses = []
+    for pin in pins:
+        if pin["side"] != "S":
+            misses.append(f"{pin['name']} stands on the {pin['side']} edge")
+    south = [pin for pin in pins if pin["side"] == "S"]
+    ranked = []
+    for pin in south:
+        base = re.sub(r"\[[0-9]+\]$", "", pin["name"])
+        group = next((index for index, pattern in enumerate(port_order) if fnmatch.fnmatchcase(base, pattern)), None)
+        if group is None:
+            misses.append(f"{pin['name']} belongs to no group of the port order")
+            continue
+        bit = re.search(r"\[([0-9]+)\]$", pin["name"])
+        ranked.append((pin, group, base, int(bit.group(1)) if bit else 0))
+    kept = longest_ordered([group for _, group, _, _ in ranked])
+    for index, (pin, group, _, _) in enumerate(ranked):
+        if index not in kept:
+            before = ranked[index - 1][0]["name"] if index > 0 else "the west end"
+            after = ranked[index + 1][0]["name"] if index + 1 < len(ranked) else "the east end"
+            misses.append(f"{pin['name']} (group {port_order[group]}, order {pin['order']}, x = {pin['x']:.3f} um) "
+                          f"is out of order, between {before} and {after}")
+    runs = []
+    for pin, _, base, bit in ranked:
+        if runs and runs[-1][0] == base:
+            runs[-1][1].append((bit, pin))
+        else:
+            runs.append((base, [(bit, pin)]))
+    seen = set()
+    for base, bits in runs:
+        if base in seen:
+            misses.append(f"{base} is split along the edge (again at {bits[0][1]['name']}, x = {bits[0][1]['x']:.3f} um)")
+        seen.add(base)
+        for (first, _), (second, pin) in zip(bits, bits[1:]):
+            if second <= first:
+                misses.append(f"{pin['name']} follows bit {first} of {base}: bits do not ascend west to east")
+    return misses
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Pins of a level as built, with side, layer, position and order along the edge.")
+    parser = argparse.ArgumentParser(description="Pins of a level as built, with side, layer, position and order along the edge; "
+                                     "checks the slice's south edge against its port order and the top's against its groups.")
     parser.add_argument("def_file", help="final DEF of the level")
     parser.add_argument("output", help="CSV to write")
     parser.add_argument("--slice-def", help="final DEF of fts_slice, which places the columns of fts_top")
+    parser.add_argument("--slice-settings", default="flow/fts_slice/settings.tcl",
+                        help="the slice's floorplan settings, whose port_order gives its south edge's group order")
     args = parser.parse_args()
 
     try:
@@ -289,7 +342,17 @@ def main():
         counts = ", ".join(f"{side} {sum(pin['side'] == side for pin in pins)}" for side in SIDES)
         print(f"{design['name']}: {len(pins)} signal pins ({counts}) in {args.output}")
 
-        if design["name"] == "fts_top":
+        if design["name"] == "fts_slice":
+            port_order = slice_port_order(args.slice_settings)
+            misses = check_slice_edge(pins, port_order)
+            if misses:
+                for miss in misses:
+                    print(f"MISS  {miss}")
+                print(f"south edge of fts_slice: {len(misses)} misses")
+                return 1
+            print(f"south edge of fts_slice: {len(pins)} pins in the {len(port_order)} groups of the port order "
+                  f"west to east, each bus in one run with its bits ascending")
+        elif design["name"] == "fts_top":
             if not args.slice_def:
                 raise Failure("fts_top needs --slice-def for the columns of its south edge")
             misses = check_south_edge(pins, design, read_def(args.slice_def))
@@ -302,6 +365,8 @@ def main():
             middle = (design["die"][0] + design["die"][2]) / 2 / design["dbu"]
             print(f"south edge of fts_top: groups 0 to 3 in order above their columns, "
                   f"fabric_rst_n between groups 1 and 2 at x = {reset['x']:.3f} um (die middle {middle:.3f} um)")
+        else:
+            raise Failure(f"{design['name']} is neither fts_slice nor fts_top, so its pin order has no plan")
     except (Failure, OSError) as error:
         print(f"pin_order: {error}", file=sys.stderr)
         return 1
