@@ -1,7 +1,7 @@
 Integration
 ===========
 
-fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of run b8 (the top, commit 52bf221), built on the slice of run b7, and of the sign-off runs s10 (slice) and s11 (top) on those layouts unless a table names another source. Figures credited to make doc-figures come from static timing of run b8's layout and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
+fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of run r2, the release run: one make signoff on a clean clone of commit e99f307, which built both levels and ran the sign-off of each on its layout, unless a table names another source. Figures credited to make doc-figures come from static timing of run r2's layouts and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
 
 Outline
 -------
@@ -9,15 +9,15 @@ Outline
 =======================  ===========================================  ====================
 Item                     Value                                        Source
 =======================  ===========================================  ====================
-die                      482.112 x 260.28 um, 125,484 um2             run b8
-core                     481.032 x 259.2 um, 0.54 um in from the die  run s11
-aspect ratio             1.85                                         run b8, make targets
-slice                    111.024 x 92.88 um, eight instances          run b7
-channels between slices  10.8 um                                      run b8, make targets
-spine between the rows   54.0 um                                      run b8, make targets
-south band               9.18 um from the die edge to the south row   run b8
-north band               11.34 um from the north row to the die edge  run b8
-utilization              71.5% of the core, macros included           run b8, make targets
+die                      482.112 x 260.28 um, 125,484 um2             run r2
+core                     481.032 x 259.2 um, 0.54 um in from the die  run r2
+aspect ratio             1.85                                         run r2, make targets
+slice                    111.024 x 92.88 um, eight instances          run r2
+channels between slices  10.8 um                                      run r2, make targets
+spine between the rows   54.0 um                                      run r2, make targets
+south band               9.18 um from the die edge to the south row   run r2
+north band               11.34 um from the north row to the die edge  run r2
+utilization              71.6% of the core, macros included           run r2, make targets
 =======================  ===========================================  ====================
 
 Column j holds slice 2j in the north row, placed without rotation, and slice 2j + 1 in the south row, mirrored top to bottom, so that the pins of both rows face the spine.
@@ -38,7 +38,7 @@ u_slice7  3       south  368.064, 9.18    FS
 Pins
 ----
 
-All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west, in run b8.
+All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west, in run r2 (make doc-figures), the same as in run b8.
 
 =====  ====  ==============================================================  ================
 Edge   Pins  Contents                                                        From and to (um)
@@ -98,32 +98,32 @@ fabric_clk enters at the middle of the north edge and drives one tree, which fee
 ==============================================  ========================  ====================
 Figure                                          Value                     Source
 ==============================================  ========================  ====================
-insertion delay of the top, SS                  177.6 to 438.8 ps         run b8, make targets
-mean register arrival of the top, SS / TT / FF  387.9 / 298.3 / 248.5 ps  run s11
-port registers about their mean arrival, SS     within 37.3 ps (1,907)    run s11
-setup skew counting the slices' clock pins, SS  246.5 ps                  run b8, make targets
-clock slew at the top's registers, TT           53.6 ps (60 ps allowed)   run s11
-insertion delay inside the slice, SS            170.9 to 218.8 ps         run b7, make targets
-mean register arrival inside the slice, SS      191.2 ps, skew 16.2 ps    run s10
-tck mean register arrival, SS / TT / FF         147.9 / 113.4 / 94.9 ps   run s11
+insertion delay of the top, SS                  307.9 to 455.6 ps         run r2, make targets
+mean port register arrival, SS / TT / FF        375.5 / 288.5 / 239.8 ps  run r2
+port registers about their mean arrival, SS     within 50.6 ps (1,909)    run r2
+setup skew counting the slices' clock pins, SS  227.6 ps                  run r2, make targets
+clock slew at the top's registers, TT           57.6 ps (60 ps allowed)   run r2
+insertion delay inside the slice, SS            170.9 to 218.8 ps         run r2, make targets
+mean register arrival inside the slice, SS      191.2 ps                  run r2
+tck mean port register arrival, SS / TT / FF    146.6 / 112.0 / 93.4 ps   run r2
 ==============================================  ========================  ====================
 
-The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run b8). A slice's registers see this arrival plus the slice's own insertion delay.
+The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run r2). A slice's registers see this arrival plus the slice's own insertion delay.
 
 ========  ===============  ==========  =========
 Slice     Place            Early (ps)  Late (ps)
 ========  ===============  ==========  =========
-u_slice0  column 0, north  251.4       286.8
-u_slice1  column 0, south  262.1       298.6
-u_slice2  column 1, north  177.6       204.0
-u_slice3  column 1, south  175.5       201.3
-u_slice4  column 2, north  206.1       235.2
-u_slice5  column 2, south  208.8       238.2
-u_slice6  column 3, north  234.3       266.4
-u_slice7  column 3, south  239.5       272.0
+u_slice0  column 0, north  190.6       219.5
+u_slice1  column 0, south  190.6       219.5
+u_slice2  column 1, north  192.9       221.9
+u_slice3  column 1, south  193.1       222.2
+u_slice4  column 2, north  225.8       258.4
+u_slice5  column 2, south  226.2       258.9
+u_slice6  column 3, north  220.8       252.8
+u_slice7  column 3, south  220.8       252.8
 ========  ===============  ==========  =========
 
-The late arrivals at the slices' pins spread over 97.3 ps. Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run s11: setup +25.9 ps at SS, hold +3.8 ps at FF). Flat timing across both levels on the same layouts gave setup +25.9 ps at SS and hold +5.1 ps at FF (run s11's layout and parasitics).
+The late arrivals at the slices' pins spread over 39.4 ps (97.3 ps in run b8, before each slice column had its own buffer). The east half arrives later because the global router gives the east trunk segment of the tree a longer or more loaded path through the spine's centre (runs/fts_top_clock_r2.txt). Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run r2: setup +15.4 ps at SS, hold +4.7 ps at FF). Flat timing across both levels on the same layouts gave setup +15.4 ps at SS and hold +1.7 ps at FF in every mode (make flat-timing in run r2).
 
 Resets
 ------
@@ -135,14 +135,14 @@ fabric_rst_n  south, 241.068  asserts asynchronously, released through two flops
 trst_n        north, 415.932  resets the TAP asynchronously, no effect on the fabric side but to stop a running MBIST
 ============  ==============  =======================================================================================
 
-While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run b8 the fabric reset meets its bound of 1,000 ps with 120.8 ps to spare at SS (to hreadyout), and trst_n meets recovery with 655.2 ps at SS (make doc-figures on run b8, and run s11 for trst_n).
+While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run r2 the fabric reset meets its bound of 1,000 ps with 111.7 ps to spare at SS (to crd3_ready), and trst_n meets recovery with 655.0 ps at SS (make doc-figures on run r2).
 
 In scan test, test_mode bypasses the fabric reset synchronizer, so the chip's test controller must drive fabric_rst_n as the test description asks (Test, section Modes).
 
 Port budgets
 ------------
 
-The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run b8). It gives the figures that sign-off run s11 reported for the worst ports (hrdata[7] +39.1 ps of output setup at SS, hwrite +3.8 ps of hold at FF).
+The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run r2). Sign-off's slack check in run r2 found the worst paths inside the block (setup +15.4 ps at SS, hold +4.7 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -158,82 +158,82 @@ The budgets are those of the constraints chapter, section Top ports, counted fro
      - fabric_clk
      - 400
      - enqueue port registers
-     - 238.5
-     - 9.8
+     - 244.2
+     - 13.6
    * - enqN_ready
      - fabric_clk
      - 400
      - enq3_ready, enq1_ready
-     - 256.1
-     - 106.0
+     - 295.6
+     - 107.1
    * - crdN_valid, crdN_voq, crdN_cells
      - fabric_clk
      - 600
      - credit port registers
-     - 102.6
-     - 7.3
+     - 99.2
+     - 6.6
    * - crdN_ready
      - fabric_clk
      - 600
      - crd3_ready, crd2_ready
-     - 135.7
-     - 91.5
+     - 111.7
+     - 89.1
    * - cmdN_ready
      - fabric_clk
      - 450
      - link buffers
-     - 30.0
-     - 36.0
+     - 47.9
+     - 40.9
    * - cmdN_valid, cmdN_data
      - fabric_clk
      - 450
-     - cmd0_valid, cmd7_data[0]
-     - 278.6
-     - 67.9
+     - cmd7_valid, cmd7_data[1]
+     - 271.6
+     - 64.7
    * - AHB-Lite inputs
      - fabric_clk
      - 500
      - u_ahb registers
-     - 46.8
-     - 3.8
+     - 40.9
+     - 25.0
    * - hreadyout, hrdata, hresp
      - fabric_clk
      - 500
-     - hrdata[7], hreadyout
-     - 39.1
-     - 70.3
+     - hrdata[30], hrdata[13]
+     - 53.2
+     - 74.3
    * - scan_in, scan_en, test_mode
      - fabric_clk
      - 445
      - first scan flops
-     - 297.0
-     - 16.6
+     - 264.9
+     - 20.2
    * - scan_out
      - fabric_clk, falling
      - 445
-     - scan_out[0], scan_out[1]
-     - 345.6
-     - 122.9
+     - scan_out[3], scan_out[1]
+     - 356.8
+     - 104.5
    * - tms, tdi
      - tck
      - 8,000
      - TAP registers
-     - 11,620.8
-     - 59.5
+     - 11,581.5
+     - 80.7
    * - tdo
      - tck
      - 8,000
      - tdo
-     - 1,729.9
-     - 10,097.4
+     - 1,705.1
+     - 10,109.8
    * - fabric_rst_n to the gated ready, valid and hreadyout pins
      - bound
      - 1,000 less the pin's budget
-     - hreadyout at SS, crd3_ready at FF
-     - 120.8
+     - crd3_ready at SS and FF
+     - 111.7
      - not checked
 
-Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run s10).
+Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run r2).
 
 Supplies and power
 ------------------
@@ -245,10 +245,9 @@ The static drop was judged with the bump map of the [power] section of the top's
 ====================================  =======================  =====  ================
 Figure                                Value                    Limit  Source
 ====================================  =======================  =====  ================
-static drop of the top, VDD / VSS     1.58% / 1.48%            2.0%   runs s11 and s12
-static drop of the slice, VDD / VSS   0.20% / 0.22%            0.4%   runs s8 and s10
-power of the top, bench workload, TT  351.4 mW                 none   run s11
-of which the eight slices             335.1 mW, 41.89 mW each  none   runs s10 and s11
+static drop of the top, VDD / VSS     1.37% / 1.29%            2.0%   run r2
+static drop of the slice, VDD / VSS   0.20% / 0.22%            0.4%   run r2
+power of the top, bench workload, TT  308.3 mW                 none   run r2
 ====================================  =======================  =====  ================
 
 The register files have a typical-only view, and sign-off takes each file's power from that view alone, about 4.97 mW an instance in the bench workload, which is above the specification's estimates of 1.1 mW and 0.5 mW. The drop and power figures rest on that view, so they are estimates and upper bounds (Specification, section Power).
@@ -262,19 +261,19 @@ Routing layers
 
    * - Layer
      - Use in the top
-     - Signal wire in run s11
+     - Signal wire in run r2 (detailed route)
    * - M1, M2
      - rails of the top's rows, and signal routing from M2 up
-     - M2 147.5 mm
+     - M2 151.5 mm
    * - M3, M4
      - signal routing, and the clock tree from M4 up
-     - M3 124.3 mm, M4 192.0 mm
+     - M3 126.0 mm, M4 189.3 mm
    * - M5
      - signal routing, every pin, and 0.12 um supply straps at 5.4 um over the top's rows
-     - 56.2 mm
+     - 54.3 mm
    * - M6, M7
      - signal routing, the only layers that cross the slices
-     - M6 85.3 mm, M7 60.5 mm
+     - M6 84.1 mm, M7 61.3 mm
    * - M8
      - supply straps across, 2.0 um in pairs at 6.12 um, with via stacks down to the top's M5 straps and the slices' M5 supply pins
      - none
@@ -290,7 +289,7 @@ Above M7 the top leaves only the gaps between its strap pairs, 1.12 um on M8 and
 Slice abstract
 --------------
 
-The slice is delivered to the top as a LEF abstract, three timing views and its GDS, all from run b7.
+The slice is delivered to the top as a LEF abstract, three timing views and its GDS, all from run r2, whose slice layout is the same as that of runs b7 and r1 stage by stage.
 
 .. list-table::
    :header-rows: 1
@@ -305,4 +304,4 @@ The slice is delivered to the top as a LEF abstract, three timing views and its 
    * - GDS
      - the slice's layout, which the top's GDS references. The register files have no layout in the kit and stay empty.
 
-The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because of these limits, the top's repair buffers any net that would reach a slice input with a slower edge, and any long wire that a slice output would drive. The top's sign-off compares the views with the LEF and found no difference (run s11), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (runs s10 and s13).
+The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because of these limits, the top's repair buffers any net that would reach a slice input with a slower edge, and any long wire that a slice output would drive. The top's sign-off compares the views with the LEF and found no difference (run r2), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (run r2).

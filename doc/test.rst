@@ -1,7 +1,7 @@
 Test
 ====
 
-fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run b7 (fts_slice) and run b8 (fts_top), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on runs b7 and b8), which is not one of the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run.
+fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run r2, the release run (one make signoff on a clean clone of commit e99f307, which built both levels), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on run r2), which is not one of the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run.
 
 Scan
 ----
@@ -18,9 +18,9 @@ shift    1          1        1                   scan_clk, 10 ns period       no
 capture  1          0        set by the pattern  fabric_clk, 1.111 ns period  not used
 =======  =========  =======  ==================  ===========================  ================================
 
-In both modes test_mode bypasses the reset synchronizer, so fabric_rst_n drives the synchronous resets of the top and, through the reset pipeline, of the slices. The shift constraints hold fabric_rst_n at 1, because the gates that pull the ready, valid and hreadyout pins low with the reset would otherwise hold those pins. In capture, fabric_rst_n is a tester input like any other, and it must change only between capture pulses. The scan simulation (make scan-sim) on the netlists of runs b7 and b8 shifted with trst_n low, which keeps the TAP in Test-Logic-Reset and clears MBIST_STATUS. A test that must keep an MBIST result across scan keeps trst_n high and tck still instead.
+In both modes test_mode bypasses the reset synchronizer, so fabric_rst_n drives the synchronous resets of the top and, through the reset pipeline, of the slices. The shift constraints hold fabric_rst_n at 1, because the gates that pull the ready, valid and hreadyout pins low with the reset would otherwise hold those pins. In capture, fabric_rst_n is a tester input like any other, and it must change only between capture pulses. The scan simulation (make scan-sim) on the netlists of run r2 shifted with trst_n low, which keeps the TAP in Test-Logic-Reset and clears MBIST_STATUS. A test that must keep an MBIST result across scan keeps trst_n high and tck still instead.
 
-The pin budgets of both modes are given in the constraints chapter, section Top ports. At SS in shift mode, the layout of run b8 leaves 5,631 ps of setup slack behind the scan inputs and 5,680 ps in front of scan_out against those budgets of 4,000 ps (make doc-figures on run b8).
+The pin budgets of both modes are given in the constraints chapter, section Top ports. At SS in shift mode, the layout of run r2 leaves 5,598.9 ps of setup slack behind the scan inputs and 5,690.8 ps in front of scan_out against those budgets of 4,000 ps (make doc-figures on run r2).
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,12 +54,12 @@ Flops outside the chains
      - tck
      - synchronizers into the tck domain
 
-The slice has no flop outside its chains. The register files (four fakeregfile_128x64 and two fakeregfile_32x46 in each slice) are not scanned, and MBIST tests them. Source: the netlist and scan swap report of run b8.
+The slice has no flop outside its chains. The register files (four fakeregfile_128x64 and two fakeregfile_32x46 in each slice) are not scanned, and MBIST tests them. Source: the netlists and scan swap reports of run r2.
 
 Chains of fts_slice
 ~~~~~~~~~~~~~~~~~~~
 
-Chain k runs from pin scan_in[k] through its flops, ordered by placement, to the lockup latch g_scan[k].u_lockup.u_latch, which drives pin scan_out[k]. Source: netlist of run b7.
+Chain k runs from pin scan_in[k] through its flops, ordered by placement, to the lockup latch g_scan[k].u_lockup.u_latch, which drives pin scan_out[k]. Source: netlist of run r2, and its chain files.
 
 =====  ==========  ===========  =====  ======
 Chain  Input pin   Output pin   Flops  Parity
@@ -79,7 +79,7 @@ The eight chains hold all 3,242 scan flops of the slice.
 Chains of fts_top
 ~~~~~~~~~~~~~~~~~
 
-Top chain k runs from pin scan_in[k] through the top's own segment k and the top's lockup latch g_scan[k].u_lockup.u_latch, then through chain k of each slice from u_slice0 to u_slice7, and leaves at pin scan_out[k] from the lockup latch of u_slice7. Source: netlist of run b8 with the slice of run b7.
+Top chain k runs from pin scan_in[k] through the top's own segment k and the top's lockup latch g_scan[k].u_lockup.u_latch, then through chain k of each slice from u_slice0 to u_slice7, and leaves at pin scan_out[k] from the lockup latch of u_slice7. Source: netlists of run r2, its chain files and make scan-sim.
 
 =====  ==========  ===========  ===========  ==============  =====  ======
 Chain  Input pin   Output pin   Top segment  Slice segments  Flops  Parity
@@ -110,7 +110,7 @@ u_slice6  column 3, north  3,371 to 3,775              3,377 to 3,782
 u_slice7  column 3, south  3,776 to 4,180              3,783 to 4,188
 ========  ===============  ==========================  ==========================
 
-Columns count from the west, and the places are those of run b8. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,520 of the top's scan flops.
+Columns count from the west, and the places are those of run r2. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,520 of the top's scan flops.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -121,7 +121,7 @@ Lockup latches
 
    * - Level
      - Instance
-     - Cell (runs b7 and b8)
+     - Cell (run r2)
      - Stands
    * - fts_slice
      - g_scan[k].u_lockup.u_latch
@@ -129,7 +129,7 @@ Lockup latches
      - after the chain's last flop, driving scan_out[k]
    * - fts_top
      - g_scan[k].u_lockup.u_latch
-     - DLLx3_ASAP7_75t_SL, DLLx3_ASAP7_75t_R for k = 2
+     - DLLx3_ASAP7_75t_SL
      - after the top segment, driving scan_in[k] of u_slice0
 
 The top and each slice have clock trees of their own, balanced separately. A chain crosses from one tree to the next only through a latch that is transparent while fabric_clk is low. The bit that a segment's last flop launches at a rising edge passes the latch at the falling edge, and the next segment takes it at the following rising edge, so the crossing has half a period of hold margin against the skew between the trees. The latch at the end of u_slice7 also drives scan_out, so scan_out changes after each falling edge of fabric_clk and holds until the next one. The scan simulation strobes it 2.5 ns after the falling edge at the shift period of 10 ns.
@@ -137,13 +137,13 @@ The top and each slice have clock trees of their own, balanced separately. A cha
 Shifting and polarity
 ~~~~~~~~~~~~~~~~~~~~~
 
-ASAP7 scan flops have an inverting output only, and each flop's SI takes the QN of the flop before it, so the chain inverts at every flop. On every chain of runs b7 and b8 the parity is the number of flops modulo 2. With L the chain's length and each flop's inversion as its chain file gives it, the chains behave as follows.
+ASAP7 scan flops have an inverting output only, and each flop's SI takes the QN of the flop before it, so the chain inverts at every flop. On every chain of run r2 the parity is the number of flops modulo 2. With L the chain's length and each flop's inversion as its chain file gives it, the chains behave as follows.
 
 * A bit applied at scan_in in shift cycle s is in the flop at position L - s + 1 after L shifts, inverted when that flop's inversion is 1.
 * The value held in the flop at position p appears at scan_out in the low phase after L - p further shifts, inverted when the flop's inversion differs from the chain's parity.
 * A bit applied at scan_in appears at scan_out in the low phase after shift L, inverted when the parity is 1. No top chain has parity 1.
 
-A full load of the longest top chain takes 4,188 shifts, 41.88 us at 10 ns. The scan simulation on the netlists of runs b7 and b8 shifted a pseudo-random stream through each top chain and saw it arrive, not inverted, after exactly the chain's length on all eight chains.
+A full load of the longest top chain takes 4,188 shifts, 41.88 us at 10 ns. The scan simulation on the netlists of run r2 shifted a pseudo-random stream through each top chain and saw it arrive, not inverted, after exactly the chain's length on all eight chains.
 
 Chain files
 ~~~~~~~~~~~
@@ -177,7 +177,7 @@ The TAP is timed on tck at 20 ns (50 MHz). tms and tdi are sampled on the rising
 Instruction register
 ~~~~~~~~~~~~~~~~~~~~
 
-The instruction register is 4 bits long and captures 0001. Source: RTL, and the gate-level simulation of make doc-figures on runs b7 and b8, which captured and shifted each register below with a marker behind it.
+The instruction register is 4 bits long and captures 0001. Source: RTL, and the gate-level simulation of make doc-figures on run r2, which captured and shifted each register below with a marker behind it.
 
 ============  =========  =====================  ======  ==========
 Instruction   Code       Data register          Length  Capture
@@ -373,7 +373,7 @@ A run is stopped without DONE by trst_n, by Test-Logic-Reset through tms, or by 
 Run time
 ~~~~~~~~
 
-The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns and tck at 20 ns. Source: the gate-level simulation of make doc-figures on runs b7 and b8, which followed the controller's flops and slice 0's ports, and the top bench of run s11 for the last row.
+The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns and tck at 20 ns. Source: the gate-level simulation of make doc-figures on run r2, which followed the controller's flops and slice 0's ports, and the top bench of run s11 for the last row.
 
 .. list-table::
    :header-rows: 1
@@ -383,17 +383,17 @@ The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns 
      - fabric_clk cycles
      - tck cycles
    * - the controller starts (bist_mode rises)
-     - 2.4
+     - 2.3
      - 0.1
    * - first operation at slice 0
-     - 5.4
+     - 5.3
      - 0.3
    * - last operation at slice 0, the 2,944th
-     - 2,951.1
-     - 163.9
+     - 2,948.3
+     - 163.8
    * - the controller's done rises and FAIL is captured
-     - 2,981.1
-     - 165.6
+     - 2,978.3
+     - 165.4
    * - BUSY clears and DONE sets in the TAP
      - 3,024.3
      - 168
@@ -401,12 +401,12 @@ The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns 
      -
      - 169
 
-The cycle figures move by up to one cycle with the phase between the two clocks. In the top bench of run s11, a run stopped 168 tck edges after START ended without DONE, and one stopped 169 edges after START had DONE set. At other clock periods, the wait of step 7 is at least 2,982 fabric_clk cycles plus 4 tck cycles, which is 170 tck cycles at the nominal periods.
+The cycle figures move by up to one cycle with the phase between the two clocks. In the top bench of run s11, a run stopped 168 tck edges after START ended without DONE, and one stopped 169 edges after START had DONE set. At other clock periods, the wait of step 7 is at least 2,982 fabric_clk cycles plus 4 tck cycles (the larger of the figures of runs r2 and b8, 2,981.1 cycles, rounded up), which is 170 tck cycles at the nominal periods.
 
 Results
 ~~~~~~~
 
-Status bit 3 + 6s + m of MBIST_STATUS is the FAIL bit of slice s and macro m. Source: RTL, and the MBIST check on the netlists of runs b7 and b8, in which a stuck bit planted in slice 2's macro 3 set status bit 18 alone.
+Status bit 3 + 6s + m of MBIST_STATUS is the FAIL bit of slice s and macro m. Source: RTL, and the MBIST check (make mbist-sim) on the netlists of run r2, which planted a stuck bit in twelve runs, in every slice and twice in each of the six macro positions, and saw each set its own FAIL bit alone: for example slice 2's macro 2 set status bit 17, and slice 3's macro 5 bit 26.
 
 =======  ==========  ==================  ==========================================
 Macro m  Instance    Type                Holds
@@ -419,7 +419,7 @@ Macro m  Instance    Type                Holds
 5        g_queue[1]  fakeregfile_32x46   descriptor queue of context 1
 =======  ==========  ==================  ==========================================
 
-The register file itself is INSTANCE.u_ram.u_macro in the slice, for example g_state[3].u_ram.u_macro. In the layout of run b7, the state files of macros 0 and 1 stand at the slice's west edge and those of macros 2 and 3 at its east edge, with macros 0 and 2 in the upper row, and the descriptor files stand near the south edge.
+The register file itself is INSTANCE.u_ram.u_macro in the slice, for example g_state[3].u_ram.u_macro. In the layout of run r2, the state files of macros 0 and 1 stand at the slice's west edge and those of macros 2 and 3 at its east edge, with macros 0 and 2 in the upper row, and the descriptor files stand near the south edge.
 
 =======  ===============  ===  ===  ===  ===  ===  ===
 Slice s  Place            m 0  m 1  m 2  m 3  m 4  m 5
@@ -434,4 +434,4 @@ Slice s  Place            m 0  m 1  m 2  m 3  m 4  m 5
 7        column 3, south  45   46   47   48   49   50
 =======  ===============  ===  ===  ===  ===  ===  ===
 
-Slice s is the top's instance u_slice<s>, placed as in run b8. The slices of the south row are mirrored top to bottom, so on the die their upper and lower state files trade places.
+Slice s is the top's instance u_slice<s>, placed as in run r2. The slices of the south row are mirrored top to bottom, so on the die their upper and lower state files trade places.

@@ -282,3 +282,29 @@ The worst setup path at global route ran from the hsel port to the AHB-Lite read
 The top's sign-off in run r1 (-j 12, --record, about 65 minutes) gave SIGNOFF FAIL with 27 checks passed and electrical failed. Slack passes in all 72 items, setup +12.2 ps at SS (cmd6_ready into g_link[6]'s buffer head) and hold +4.8 ps at FF (a scan input of the same buffer). Clocks pass, with a port skew of 51.6 ps against 55.6 ps and a clock slew of 56.6 ps at TT against 60 ps. The drop is 1.37% on VDD and 1.29% on VSS, power 308.2 mW in the workload, drc found no judged marker on 265 windows, and lvs, routing, bench, coverage, mutants and levels pass. Every slew item passes, so the misses of run b8 are gone, but the new load limit at the slices' outputs failed on one pin, u_slice1/sw_rdata[6] at 29.54 fF against 28.8 fF. The global routes had read it at 22.41 fF, under the 20% margin's target; the slice outputs over 20 fF extract up to 1.48 times their estimate, so the top's margins are now 35%, and trial c3 (run r1's clock tree, to global route) holds every slice output to 18.6 fF there at no cost in slack. Excerpts: runs/fts_top_signoff_r1.txt and runs/fts_top_electrical_r1.txt.
 
 The project's checks in run r1 (scripts of commit e09363c) passed: xcheck, mbist-sim (a clean run and one planted fault), scan-sim, targets, both chain checks, the floorplan check and flat timing across both levels (setup +21.5 ps at SS, hold +4.0 ps at FF, runs/flat_timing_r1.txt). The whole `make signoff` took 5 h 10 min and ended with 5 steps passed and the top's sign-off failed. mbist-sim of commit 238a48b, with twelve planted faults, passed on the same netlists.
+
+Clean run r2
+------------
+
+Run r2 is one `make signoff` on a clean clone of commit e99f307, with build/ linked to an empty folder and the same thread counts as run r1: back-end stages at 12 threads, the slice's sign-off at 3 beside the top's back end, the top's sign-off at 12 beside the project's checks. It differs from run r1 in the top's repair margins (35% for slew and load, commit f3ba090) and in that `make signoff` now also writes the hand-off views, the pin tables and the chain files. It started at 13:56.
+
+The slice's layout took 62 minutes from synthesis to views and came out as in runs b7 and r1: its sign-off figures and the 15 figures that --record wrote to runs/signoff.csv are the same as run r1's. The slice's sign-off (3 threads, --record) gave SIGNOFF PASS with 28 checks, now with the lock check passing in the clone. The slice's release run (`signoff run --release`, 3 threads, beside the top's detailed route, same clone and layout) gave SIGNOFF PASS with 29 checks, the record check among them (17 of 17 figures as recorded). Excerpts: runs/fts_slice_signoff_r2.txt and runs/fts_slice_release_r2.txt.
+
+The top's back end took 3 h 2 min. Clock-tree synthesis gave the same figures as in run r1 (setup -10.9 ps and hold +11.8 ps at SS after repair, mean register latency 392.9 ps). On the global routes, the route stage's edits moved the eight lockup latches and the 24 tie cells and split twelve clock leaves, and its repair with the 35% margins inserted 912 buffers on 589 nets, against 407 nets in run r1; the repair after timing repair added 302 buffers on 206 nets, and the last one 2 buffers. No pin was over its slew or load limit on the global routes, and the overflow was 0. Detailed routing took 2 h 8 min at twelve threads beside the slice's two sign-off runs (19,330, 3,447, 2,576, 78, 7, 6, 6 and 0 violations).
+
+============  =========  =========  =========  =========  ====================================
+Stage         Setup SS   Hold SS    Hold FF    Overflow   Notes
+============  =========  =========  =========  =========  ====================================
+clock tree    -10.9      +11.8      -          -          as run r1
+global route  -14.1      +28.6      +10.0      0          43,720 cells, 71.6%, SLVT 5.8%
+swap          +15.4      +16.0      +4.7       -          5 cells to SLVT, 11 to a slower flavour
+final         +15.4      +16.0      +4.2       -          43,720 cells, 71.6%, SLVT 5.8%
+============  =========  =========  =========  =========  ====================================
+
+On the final database and its parasitics, with the flow's views, no pin was over its slew or capacitance limit (final_checks.txt of the run is empty).
+
+The slices' clock pins still arrive later in the east half. On run r2's global routes (scripts/diag/clock_paths.tcl and clock_nets.tcl, runs/fts_top_clock_r2.txt) the west pins arrive at 268.9 to 269.3 ps at SS and the east pins at 286.3 to 288.2 ps. Both halves hang on the root buffer clkbuf_0_fabric_clk at x = 187.4 um through trunk segments of the same 86.7 um, but the east segment (clkbuf_1_1_0 to clkbuf_1_1_1, x = 222.5 to 309.2 um, across the middle of the spine) carries 20.07 fF of wire against 15.50 fF in the west, so the east half's feed sees an input slew of 74.5 ps against 40.9 ps and its output switches 16.4 ps later (225.9 against 209.5 ps). The global router takes the east segment on a longer or more loaded path through the spine's centre, where the crossbar's wiring is densest. The clock-tree edit balanced the halves on placement parasitics (trial c2, 1.2 ps), which do not see that detour. A fix, not yet tried, is to balance the halves once more on the global routes in the route stage, by a delay buffer or a weaker feed on the early half, or to route the trunk segments first with a non-default rule.
+
+The top's sign-off in run r2 (-j 12, --record, 77 minutes beside the project's checks) gave SIGNOFF PASS with 30 checks; frozen, antenna, rebuilt and record had nothing to judge. Slack passes in all 72 items, setup +15.4 ps at SS (inside the credit steering, u_crd_steer.moving) and hold +4.7 ps at FF (a scan input of enqueue port 1's registers). Electrical passes all 25 items, so the load of run r1 is answered by the 35% margins. Clocks pass, with the port registers within 50.6 ps of their mean at SS against 55.6 ps, and a clock slew of 57.6 ps at TT against 60 ps. The drop is 1.37% on VDD and 1.29% on VSS, power 308.3 mW in the workload at TT, drc found no judged marker on 265 windows, and lvs, routing, equiv, gatesim, bench (8.00 commands a cycle, 18 cycles from grant to command), coverage (99.63% of lines, 95.79% of branches), mutants (29 of 30 and 19 of 20, survivors 12 and 95), levels and the three faults that need no release all pass. Excerpt: runs/fts_top_signoff_r2.txt.
+
+The project's checks in run r2 (scripts of commit e99f307) passed: xcheck; mbist-sim, a clean run and twelve planted faults, each of which set its own FAIL bit alone; scan-sim on all eight top chains; targets; both chain checks; the floorplan check; `make views` with its read-back of every view of both levels; the pin order; and the chain files. Flat timing across both levels gave setup +15.4 ps at SS and hold +1.7 ps at FF in every mode (runs/flat_timing_r2.txt). The pin tables and chain files of the run are committed under runs/r2. The pin-order script of commit 2c6f145, which also checks the slice's edge, passed on the run's slice DEF. The whole `make signoff` took 5 h 32 min (13:56 to 19:28) and ended with 6 steps passed and 0 failed.

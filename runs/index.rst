@@ -47,6 +47,10 @@ r1   e09363c    fts_slice  sign-off        +39.3     0          9.2     0       
 r1   e09363c    fts_top    final, routed   +15.6     0          4.8     0         0      71.5%        slice pins balanced, 43,355 cells (b8: 43,200); detailed route 1 h 57 min at 12 threads
 r1   e09363c    fts_top    sign-off        +12.2     0          4.8     0         0      71.5%        SIGNOFF FAIL: 27 passed, electrical failed on one load (29.54 fF against 28.8); drop 1.37%, 308.2 mW
 c3   (scratch)  fts_top    global route    -14.1     -204.3     10.0    0         -      71.6%        run r1's clock tree with 35% margins: 43,720 cells, slice outputs at most 18.6 fF (r1: 22.6)
+r2   e99f307    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        release run: make signoff on a clean clone, 12 threads; as runs b7 and r1, 62 min to views
+r2   e99f307    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        SIGNOFF PASS, 28 checks; --release on the same layout: SIGNOFF PASS, 29 checks
+r2   e99f307    fts_top    final, routed   +15.4     0          4.2     0         0      71.6%        35% margins, 43,720 cells; detailed route 2 h 8 min at 12 threads; runs/backend.rst
+r2   e99f307    fts_top    sign-off        +15.4     0          4.7     0         0      71.6%        SIGNOFF PASS, 30 checks; drop 1.37% and 1.29%, 308.3 mW, port skew 50.6 of 55.6 ps
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.

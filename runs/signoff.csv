@@ -18,16 +18,16 @@ fts_top,bench_commands_per_cycle,8
 fts_top,bench_cycles,9431
 fts_top,bench_grant_to_command_cycles,18
 fts_top,bench_max_grant_to_command_cycles,18
-fts_top,cell_area_um2,6580.13
+fts_top,cell_area_um2,6637.82
 fts_top,core_area_um2,124683
 fts_top,die_area_um2,125484
 fts_top,excepted_endpoints,1610
 fts_top,exceptions,17
-fts_top,hold_slack_ns,0.004777
+fts_top,hold_slack_ns,0.00468
 fts_top,max_delays_ns,1
 fts_top,period_ns,1.111
-fts_top,power_mw,308.226
-fts_top,setup_slack_ns,0.012193
+fts_top,power_mw,308.254
+fts_top,setup_slack_ns,0.015442
 fts_top,synth_cells,37436
 fts_top,timed_endpoints,69213
-fts_top,wire_length_um,666465
+fts_top,wire_length_um,666469
