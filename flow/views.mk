@@ -91,11 +91,12 @@ views-check:
 
 # pin order of both levels as built, with the top's south edge held to its groups
 PIN_ORDER_FROM ?= $(VIEWS_FROM)
+PIN_ORDER_TOP ?= $(PIN_ORDER_FROM)/fts_top
 PIN_ORDER_DIR ?= build/pin_order
 
 .PHONY: pin-order
 pin-order:
 	@mkdir -p $(PIN_ORDER_DIR)
 	python3 scripts/pin_order.py $(PIN_ORDER_FROM)/fts_slice/final.def $(PIN_ORDER_DIR)/fts_slice_pins.csv
-	python3 scripts/pin_order.py $(PIN_ORDER_FROM)/fts_top/final.def $(PIN_ORDER_DIR)/fts_top_pins.csv \
+	python3 scripts/pin_order.py $(PIN_ORDER_TOP)/final.def $(PIN_ORDER_DIR)/fts_top_pins.csv \
 	  --slice-def $(PIN_ORDER_FROM)/fts_slice/final.def

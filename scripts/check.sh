@@ -2,7 +2,7 @@
 # the checks that run on every landing; each step runs even when an earlier one failed
 # Three lanes run side by side within 15 cores: the top's bench with mutants at 6 threads,
 # the slice's layout through placement and the top's synthesis at 6, and lint, the slice's
-# bench at 4 and the checks on the slice's placement.
+# bench at 4 and the checks on the slice's placement, after the ECO configuration is read.
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p $logs
@@ -14,13 +14,14 @@ lane top_function "signoff run signoff/fts_top.toml --only lock,design,bench,mut
 lane slice_place "make fts_slice-place SLICE_VIEWS_FROM=place" \
   top_synth "make fts_top-synth SLICE_VIEWS_FROM=place" \
   top_early "signoff run signoff/fts_top.toml --early build/fts_top/synth.v --out build/ci/fts_top.early -j 4"
-lane lint "bash scripts/lint.sh" \
+lane eco_config "signoff validate signoff/fts_top_eco1.toml" \
+  lint "bash scripts/lint.sh" \
   slice_function "signoff run signoff/fts_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_slice -j 4" \
   after slice_place \
   floorplan "make check-floorplan" \
   slice_early "signoff run signoff/fts_slice.toml --early build/fts_slice/5_place.odb --out build/ci/fts_slice.early -j 4" \
   slice_modes "make fts_slice-modes"
-collect top_function slice_place top_synth top_early lint slice_function floorplan slice_early slice_modes
+collect top_function slice_place top_synth top_early eco_config lint slice_function floorplan slice_early slice_modes
 echo "check took $(( $(date +%s) - started )) s"
 
 summary check

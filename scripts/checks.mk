@@ -1,6 +1,15 @@
 # project checks beside sign-off; inputs can be named on the command line (see scripts/sim/*.sh)
 .PHONY: xcheck mbist-sim scan-sim flat-timing targets
 
+# the top's build folder and sign-off folder, which a clock ECO replaces with its own
+TOP_DIR ?= build/fts_top
+TOP_SIGNOFF ?= build/signoff/fts_top
+export TOP_DIR TOP_SIGNOFF
+
+# on the clock ECO's top, the targets script holds the slices' clock pins to the ECO's arrival
+TARGETS_SLICE_ARRIVAL ?= $(if $(filter $(ECO_BUILD),$(TOP_DIR)),$(ECO_SLICE_ARRIVAL))
+export TARGETS_SLICE_ARRIVAL
+
 xcheck:
 	@bash scripts/sim/xcheck.sh
 

@@ -38,13 +38,24 @@ limit_note() {
   esac
 }
 
+# A level's build folder: the top's is TOP_DIR, build/fts_top unless named (a clock ECO
+# writes its own, such as build/fts_top_eco1).
+level_dir() {
+  if [ $1 = fts_top ]; then
+    echo ${TOP_DIR:-build/fts_top}
+  else
+    echo build/$1
+  fi
+}
+
 # A level's final netlist is the flow's final.v, else one written here from final.odb.
 final_netlist() {
   local level=$1
-  local odb=build/$level/final.odb
+  local dir=$(level_dir $level)
+  local odb=$dir/final.odb
   local out=$checks/netlists/${level}_final.v
-  if [ -f build/$level/final.v ]; then
-    echo build/$level/final.v
+  if [ -f $dir/final.v ]; then
+    echo $dir/final.v
   elif [ -f $odb ]; then
     if [ ! -f $out ] || [ $odb -nt $out ]; then
       mkdir -p $checks/netlists

@@ -12,11 +12,21 @@ rm -rf $work $table
 mkdir -p $work
 
 # A level's netlist and parasitics come as a pair, from sign-off's export of the layout if it
-# has one, else from the flow, so that the net names of the two agree.
+# has one, else from the flow, so that the net names of the two agree. The top's sign-off
+# folder is TOP_SIGNOFF, build/signoff/fts_top unless named.
+signoff_dir() {
+  if [ $1 = fts_top ]; then
+    echo ${TOP_SIGNOFF:-build/signoff/fts_top}
+  else
+    echo build/signoff/$1
+  fi
+}
+
 netlist_of() {
   local level=$1
-  if [ -f build/signoff/$level/layout/final.v ]; then
-    echo build/signoff/$level/layout/final.v
+  local exported=$(signoff_dir $level)
+  if [ -f $exported/layout/final.v ]; then
+    echo $exported/layout/final.v
   else
     final_netlist $level
   fi
@@ -26,13 +36,14 @@ spef_of() {
   local level=$1
   local corner=$2
   local found
-  if [ -f build/signoff/$level/layout/final.v ]; then
-    found=$(ls build/signoff/$level/parasitics/$corner.spef 2>/dev/null)
+  local exported=$(signoff_dir $level)
+  if [ -f $exported/layout/final.v ]; then
+    found=$(ls $exported/parasitics/$corner.spef 2>/dev/null)
   else
     # the flow's final extraction; ASAP7 has one set of extraction rules, so it serves both
     # corners. The top's build folder also holds the swap stage's input extraction, which a
     # pattern would find too.
-    found=$(ls build/$level/final.spef 2>/dev/null)
+    found=$(ls $(level_dir $level)/final.spef 2>/dev/null)
   fi
   [ $(echo "$found" | grep -c .) -eq 1 ] || return 1
   echo $found

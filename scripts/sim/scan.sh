@@ -9,7 +9,7 @@ mkdir -p $work
 # netlists and chain reports
 top=${CHECK_TOP_NETLIST:-$(final_netlist fts_top)} || fail "no final netlist of fts_top"
 slice=${CHECK_SLICE_NETLIST:-$(final_netlist fts_slice)} || fail "no final netlist of fts_slice"
-top_chains=${CHECK_TOP_CHAINS:-build/fts_top/scan_chains.txt}
+top_chains=${CHECK_TOP_CHAINS:-$(level_dir fts_top)/scan_chains.txt}
 slice_chains=${CHECK_SLICE_CHAINS:-build/fts_slice/scan_chains.txt}
 for file in $top $slice $top_chains $slice_chains; do
   [ -f $file ] || fail "$file is missing"

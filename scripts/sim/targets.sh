@@ -9,8 +9,9 @@ mkdir -p $work
 
 # the highest stage present, unless named
 latest_db() {
-  [ -f build/$1/final.odb ] && { echo build/$1/final.odb; return; }
-  ls build/$1/[0-9]*_*.odb 2>/dev/null | sort -V | tail -n 1
+  local dir=$(level_dir $1)
+  [ -f $dir/final.odb ] && { echo $dir/final.odb; return; }
+  ls $dir/[0-9]*_*.odb 2>/dev/null | sort -V | tail -n 1
 }
 
 rows=$work/rows
@@ -29,7 +30,7 @@ for level in fts_slice fts_top; do
       ;;
   esac
   if [ -z "$db" ]; then
-    echo "$level|database|none under build/$level|a placed database|FAIL" >> $rows
+    echo "$level|database|none under $(level_dir $level)|a placed database|FAIL" >> $rows
     continue
   elif [ ! -f "$db" ]; then
     echo "$level|database|$db is missing|a placed database|FAIL" >> $rows
@@ -57,7 +58,7 @@ for level in fts_slice fts_top; do
   fi
 
   # scan chains, from the flow's report
-  report=build/$level/scan_chains.txt
+  report=$(level_dir $level)/scan_chains.txt
   [ $level = fts_slice ] && report=${CHECK_SLICE_CHAINS:-$report}
   [ $level = fts_top ] && report=${CHECK_TOP_CHAINS:-$report}
   if lengths=($(chain_lengths $report)); then
@@ -70,6 +71,44 @@ for level in fts_slice fts_top; do
     echo "$level|scan chains|$report missing or not 8 lines 'chain K length N'|8 chains, within 3 %|FAIL" >> $rows
   fi
 done
+
+# flat timing of a clock ECO, from make flat-timing's table and logs in TARGETS_FLAT (a checks
+# folder): setup at SS and hold at FF no worse than release 1.0's flat figures (run r2: +15.4 and
+# +1.7 ps), and hold at FF at least +5 ps where the worst hold path crosses a slice's boundary,
+# the margin that a flat hierarchy costs on this kit
+if [ -n "${TARGETS_FLAT:-}" ]; then
+  table=$TARGETS_FLAT/flat_timing.txt
+  if ! lines=$(awk '$2 == "SS" || $2 == "FF"' $table 2>/dev/null) || [ $(echo "$lines" | grep -c .) -ne 8 ]; then
+    echo "fts_top|flat timing|$table missing or without 8 rows of mode and corner|the table of make flat-timing|FAIL" >> $rows
+  else
+    setup=$(echo "$lines" | awk '$2 == "SS" { if (low == "" || $3 < low) low = $3 } END { print low }')
+    hold=$(echo "$lines" | awk '$2 == "FF" { if (low == "" || $4 < low) low = $4 } END { print low }')
+    verdict=$(awk -v value=$setup 'BEGIN { print (value >= 15.4) ? "PASS" : "FAIL" }')
+    echo "fts_top|flat setup|$setup ps at SS, worst mode|at least +15.4 ps|$verdict" >> $rows
+    # the worst hold path at FF of the mode that has it, from its log
+    mode=$(echo "$lines" | awk -v hold=$hold '$2 == "FF" && $4 == hold { print $1; exit }')
+    log=$TARGETS_FLAT/flat/${mode}_FF.log
+    path=$(awk '
+      /^Startpoint:/ { start = $2 } /^Endpoint:/ { end = $2 } /^Path Type:/ { type = $3 }
+      / slack \((MET|VIOLATED)\)$/ && type == "min" { if (best == "" || $1 + 0 < best + 0) { best = $1; found = start " " end } }
+      END { if (found != "") print best, found }' $log 2>/dev/null)
+    if [ -z "$path" ]; then
+      echo "fts_top|flat hold|no hold path read from $log|at least +1.7 ps, +5 ps across a slice boundary|FAIL" >> $rows
+    else
+      read slack start end <<< "$path"
+      block() { case $1 in u_slice[0-9]/*) echo ${1%%/*} ;; *) echo top ;; esac; }
+      if [ $(block $start) != $(block $end) ]; then
+        where="across $(block $start) to $(block $end)"
+        floor=5.0
+      else
+        where="inside $(block $start)"
+        floor=1.7
+      fi
+      verdict=$(awk -v value=$hold -v floor=$floor 'BEGIN { print (value >= floor) ? "PASS" : "FAIL" }')
+      echo "fts_top|flat hold|$hold ps at FF ($mode), $where: $start to $end|at least +$floor ps|$verdict" >> $rows
+    fi
+  fi
+fi
 
 # table
 awk -F'|' '{ printf "%-10s %-22s %-72s %-22s %s\n", $1, $2, $3, $4, $5 }' $rows

@@ -190,4 +190,24 @@ if {$sinks > 64} {
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] \
       [lindex $registers [expr {[llength $registers] / 2}]] $source] "" INFO
   }
+
+  # A clock ECO sets the arrival that the slices' clock pins are held to (TARGETS_SLICE_ARRIVAL,
+  # ps at SS): they spread at most 10 ps, and their mean lies within 15 ps of it.
+  if {[info exists ::env(TARGETS_SLICE_ARRIVAL)] && $::env(TARGETS_SLICE_ARRIVAL) ne ""} {
+    set goal $::env(TARGETS_SLICE_ARRIVAL)
+    if {$::env(TARGETS_SPEF) eq ""} {
+      row "slice clock spread" "no extracted parasitics named (TARGETS_TOP_SPEF)" "at most 10 ps" FAIL
+      row "slice clock mean" "no extracted parasitics named (TARGETS_TOP_SPEF)" "within 15 ps of $goal ps" FAIL
+    } elseif {[llength $pins] != 8} {
+      row "slice clock spread" "[llength $pins] slice clock pins" "8 pins within 10 ps" FAIL
+      row "slice clock mean" "[llength $pins] slice clock pins" "within 15 ps of $goal ps" FAIL
+    } else {
+      set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / 8.0}]
+      row "slice clock spread" [format "%.1f ps (%s)" $spread $source] "at most 10 ps" \
+        [expr {$spread <= 10.0 ? "PASS" : "FAIL"}]
+      row "slice clock mean" [format "%.1f ps, %.1f ps from %s ps (%s)" $mean [expr {$mean - $goal}] $goal $source] \
+        "within 15 ps of $goal ps" [expr {abs($mean - $goal) <= 15.0 ? "PASS" : "FAIL"}]
+    }
+  }
 }

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 # deliberate test bug: one flop of the top's own segment of scan chain 3 is bypassed in
-# build/fts_top/final.v, the next flop's SI taking the bypassed flop's SI net, so that the
-# chain is one flop shorter than build/fts_top/scan_chains.txt says
+# the top's final.v, the next flop's SI taking the bypassed flop's SI net, so that the
+# chain is one flop shorter than the top's scan_chains.txt says
 import pathlib
+import sys
 
 from netlist import connect, fail, pins
 
-path = pathlib.Path("build/fts_top/final.v")
-lines = pathlib.Path("build/fts_top/scan_chains.txt").read_text().splitlines()
+# the top's build folder, build/fts_top unless named
+top = sys.argv[1] if len(sys.argv) > 1 else "build/fts_top"
+
+path = pathlib.Path(top, "final.v")
+lines = pathlib.Path(top, "scan_chains.txt").read_text().splitlines()
 start = next(index for index, line in enumerate(lines) if line.startswith("chain 3 "))
 bypassed, following = (line.strip() for line in lines[start + 101:start + 103])
 if "/" in bypassed + following:

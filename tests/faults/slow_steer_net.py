@@ -1,19 +1,23 @@
 #!/usr/bin/env python3
 # deliberate test bug: the net that u_crd_steer.moving[3] drives gets 100 fF in
-# build/fts_top/final.spef, as a long detour would give it, which puts the flop's paths
+# the top's final.spef, as a long detour would give it, which puts the flop's paths
 # through the credit steering logic over the fabric_clk period at SS
 import pathlib
+import sys
 import re
 
 from netlist import fail, pins
 
-netlist = pathlib.Path("build/fts_top/final.v").read_text()
+# the top's build folder, build/fts_top unless named
+top = sys.argv[1] if len(sys.argv) > 1 else "build/fts_top"
+
+netlist = pathlib.Path(top, "final.v").read_text()
 flops = re.findall(r"^ SDF\S+ \\(u_crd_steer\.moving\[3\]\$\S*) ", netlist, re.M)
 if len(flops) != 1:
     fail(f"{len(flops)} flops u_crd_steer.moving[3]")
 net = pins(netlist, flops[0])["QN"].lstrip("\\")
 
-path = pathlib.Path("build/fts_top/final.spef")
+path = pathlib.Path(top, "final.spef")
 lines = path.read_text().splitlines(keepends=True)
 names = {line.split()[1]: line.split()[0] for line in lines[:lines.index("*PORTS\n")] if line.startswith("*") and len(line.split()) == 2}
 key = names.get(net) or fail(f"{net} is not in the name map of {path}")

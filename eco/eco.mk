@@ -1,0 +1,58 @@
+# Clock ECO of release 1.0's routed top (eco/clock_eco.tcl, then the flow's finish stage)
+# It starts from build/fts_top/final.odb and its extraction, and writes its own database,
+# DEF, netlist, GDS and parasitics in ECO_BUILD; the top's own stages are left as they are.
+ECO_BUILD := build/fts_top_eco1
+
+# goals of the swaps, at SS in func mode (ps); the reasoning is in runs/fts_top_eco1_diagnosis.rst
+# The slices' clock pins go to the top registers' median arrival less the slice's own insertion
+# delay, and the goals keep margins under the targets (spread 10 ps, mean within 15 ps, port skew 40 ps).
+ECO_SLICE_ARRIVAL := 245
+ECO_SLICE_SPREAD := 7
+ECO_SLICE_MEAN := 8
+ECO_PORT_SKEW := 33
+ECO_SETTINGS := $(ECO_SLICE_ARRIVAL) $(ECO_SLICE_SPREAD) $(ECO_SLICE_MEAN) $(ECO_PORT_SKEW)
+
+.PHONY: fts_top-eco1
+.PRECIOUS: $(ECO_BUILD)/9_eco.hash $(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/final.hash
+fts_top-eco1: $(ECO_BUILD)/final.odb $(ECO_BUILD)/scan_chains.txt
+
+$(ECO_BUILD)/9_eco.hash: build/fts_top/final.odb build/fts_top/final.spef build/fts_slice/fts_slice_SS.lib \
+    eco/clock_eco.tcl $(wildcard constraints/fts_top/*.sdc) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/9_eco.hash
+	@echo "fts_top: clock_eco.tcl"
+	@ECO_OUT=$(ECO_BUILD) ECO_INPUT=build/fts_top/final.odb ECO_SPEF=build/fts_top/final.spef \
+	  ECO_SLICE_ARRIVAL=$(ECO_SLICE_ARRIVAL) ECO_SLICE_SPREAD=$(ECO_SLICE_SPREAD) ECO_SLICE_MEAN=$(ECO_SLICE_MEAN) \
+	  ECO_PORT_SKEW=$(ECO_PORT_SKEW) FLOW_HOME=$(FLOW_HOME) SLICE_DIR=build/fts_slice \
+	  openroad -no_init -threads 4 -exit eco/clock_eco.tcl > $(ECO_BUILD)/9_eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/9_eco.log; exit 1; }
+
+# fill, netlist, DEF, GDS and parasitics by the flow's own finish stage
+$(ECO_BUILD)/final.hash: $(ECO_BUILD)/9_eco.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) flow/finish.tcl \
+    $(SDC_fts_top) $(MACRO_GDS_fts_top) FORCE
+	$(call stamp,)
+
+$(ECO_BUILD)/final.odb: private NUM_CORES := $(BACKEND_CORES)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.hash
+	@echo "fts_top: finish.tcl on the ECO"
+	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(ECO_BUILD)/9_eco.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+	  SLICE_DIR=build/fts_slice MACRO_GDS='$(MACRO_GDS_fts_top)' \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/finish.tcl > $(ECO_BUILD)/final.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/final.log; exit 1; }
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+
+# the swaps change no scan cell or connection, so the chains are the top's
+$(ECO_BUILD)/scan_chains.txt: build/fts_top/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# both levels of the release side by side, as the hand-off views take them (VIEWS_FROM)
+ECO_RELEASE := build/release_eco1
+.PHONY: eco1-release
+eco1-release: fts_top-eco1
+	@mkdir -p $(ECO_RELEASE)
+	@ln -sfn ../fts_slice $(ECO_RELEASE)/fts_slice
+	@ln -sfn ../$(notdir $(ECO_BUILD)) $(ECO_RELEASE)/fts_top
