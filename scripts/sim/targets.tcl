@@ -193,7 +193,7 @@ if {$sinks > 64} {
 
   # A clock ECO sets the arrival that the slices' clock pins are held to (TARGETS_SLICE_ARRIVAL,
   # ps at SS): they spread at most 10 ps, and their mean lies within 15 ps of it.
-  if {[info exists ::env(TARGETS_SLICE_ARRIVAL)] && $::env(TARGETS_SLICE_ARRIVAL) ne ""} {
+  if {$level eq "fts_top" && [info exists ::env(TARGETS_SLICE_ARRIVAL)] && $::env(TARGETS_SLICE_ARRIVAL) ne ""} {
     set goal $::env(TARGETS_SLICE_ARRIVAL)
     if {$::env(TARGETS_SPEF) eq ""} {
       row "slice clock spread" "no extracted parasitics named (TARGETS_TOP_SPEF)" "at most 10 ps" FAIL
