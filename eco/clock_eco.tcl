@@ -12,15 +12,9 @@ set target $::env(ECO_SLICE_ARRIVAL)
 set spread_goal $::env(ECO_SLICE_SPREAD)
 set mean_goal $::env(ECO_SLICE_MEAN)
 set skew_goal $::env(ECO_PORT_SKEW)
-set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-foreach flavour {RVT LVT SLVT} {
-  foreach file [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-                     OA_${flavour}_SS_nldm_211120.lib.gz SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-                     SEQ_${flavour}_SS_nldm_220123.lib] {
-    read_liberty $libs/asap7sc7p5t_$file
-  }
-}
+source scripts/sim/cell_libs.tcl
+read_cell_libs SS
 read_liberty $::env(SLICE_DIR)/fts_slice_SS.lib
 read_db $::env(ECO_INPUT)
 read_spef $::env(ECO_SPEF)
@@ -111,6 +105,31 @@ proc keeps_slack {} {
 }
 say [format "worst slack at SS before the ECO: setup %.2f ps, hold %.2f ps" [expr {$setup_floor * 1e12}] [expr {$hold_floor * 1e12}]]
 
+# best_swap OPTIONS MEASURE STEP: of the swaps in OPTIONS (each a buffer and the flavours it may
+# take), the one that lowers MEASURE most, by at least STEP, and keeps the worst slacks; it
+# returns the swap as {buffer from to} and the measure after it, or {} and the measure now
+proc best_swap {options measure step} {
+  set best {}
+  set best_value [$measure]
+  foreach option $options {
+    lassign $option name flavours
+    set was [flavour $name]
+    foreach other $flavours {
+      if {$other eq $was} {
+        continue
+      }
+      swap $name $other
+      set value [$measure]
+      if {$value < $best_value - $step && [keeps_slack]} {
+        set best [list $name $was $other]
+        set best_value $value
+      }
+      swap $name $was
+    }
+  }
+  return [list $best $best_value]
+}
+
 # 1. the slices' clock pins
 set slice_pins [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [get_pins [$inst getName]/fabric_clk] : [continue]} }]
 if {[llength $slice_pins] != 8} {
@@ -165,23 +184,7 @@ proc slice_cost {} {
 show_slices "release 1.0"
 set swaps {}
 while {[set now [slice_cost]] > 1.0} {
-  set best {}
-  set best_cost $now
-  foreach name $candidates {
-    set was [flavour $name]
-    foreach other {R L SL} {
-      if {$other eq $was} {
-        continue
-      }
-      swap $name $other
-      set cost [slice_cost]
-      if {$cost < $best_cost - 0.01 && [keeps_slack]} {
-        set best [list $name $was $other]
-        set best_cost $cost
-      }
-      swap $name $was
-    }
-  }
+  lassign [best_swap [lmap name $candidates { list $name {R L SL} }] slice_cost 0.01] best best_cost
   if {$best eq ""} {
     say "no swap brings the slices' clock pins nearer their goals"
     break
@@ -231,6 +234,10 @@ proc port_figures {} {
   return [list $worst $mean $worst_pin]
 }
 
+proc port_skew {} {
+  return [lindex [port_figures] 0]
+}
+
 proc show_ports {label} {
   lassign [port_figures] worst mean pin
   say [format "%s: port registers' mean %.1f ps, furthest %s at %.1f ps, %.1f ps off" \
@@ -246,25 +253,14 @@ while 1 {
     break
   }
   set faster [expr {[late $pin] > $mean}]
-  set best {}
-  set best_worst $now
+  set options {}
   foreach name [lrange [clock_path $pin] 0 2] {
-    if {$name in $candidates} {
-      continue
+    set other [dict get [expr {$faster ? {R L L SL SL {}} : {SL L L R R {}}}] [flavour $name]]
+    if {$name ni $candidates && $other ne ""} {
+      lappend options [list $name $other]
     }
-    set was [flavour $name]
-    set other [dict get [expr {$faster ? {R L L SL SL {}} : {SL L L R R {}}}] $was]
-    if {$other eq ""} {
-      continue
-    }
-    swap $name $other
-    lassign [port_figures] worst
-    if {$worst < $best_worst - 0.2 && [keeps_slack]} {
-      set best [list $name $was $other]
-      set best_worst $worst
-    }
-    swap $name $was
   }
+  lassign [best_swap $options port_skew 0.2] best
   if {$best eq ""} {
     say "no swap above [get_full_name $pin] brings the port registers nearer their mean"
     break

@@ -6,15 +6,8 @@ fconfigure stdout -buffering line
 
 set corner $::env(DIAG_CORNER)
 set mode $::env(DIAG_MODE)
-set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-foreach flavour {RVT LVT SLVT} {
-  foreach file [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-                     OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${flavour}_${corner}_nldm_220123.lib] {
-    read_liberty $libs/asap7sc7p5t_$file
-  }
-}
+source scripts/sim/cell_libs.tcl
+read_cell_libs $corner
 read_liberty $::env(DIAG_SLICE_DIR)/fts_slice_$corner.lib
 read_db $::env(DIAG_DB)
 read_spef $::env(DIAG_SPEF)

@@ -5,13 +5,8 @@ set corner $::env(FLAT_CORNER)
 set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # one corner a session, so that no clock latency mixes corners
-foreach flavour {RVT LVT SLVT} {
-  foreach file [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-                     OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${flavour}_${corner}_nldm_220123.lib] {
-    read_liberty $libs/asap7sc7p5t_$file
-  }
-}
+source scripts/sim/cell_libs.tcl
+read_cell_libs $corner
 
 # the register files have a typical view only, which the SDC derates
 read_liberty $libs/fakeregfile_128x64.lib

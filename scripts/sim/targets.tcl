@@ -126,14 +126,8 @@ if {$sinks > 64} {
   row "clock skew" $text "" [expr {$final ? "FAIL" : "N/A"}]
   row "clock insertion delay" $text "" [expr {$final ? "FAIL" : "N/A"}]
 } else {
-  set libs $platform/lib/NLDM
-  foreach flavour {RVT LVT SLVT} {
-    foreach file [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-                       OA_${flavour}_SS_nldm_211120.lib.gz SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-                       SEQ_${flavour}_SS_nldm_220123.lib] {
-      read_liberty $libs/asap7sc7p5t_$file
-    }
-  }
+  source scripts/sim/cell_libs.tcl
+  read_cell_libs SS
   foreach lib $::env(TARGETS_MACRO_LIBS) {
     read_liberty $lib
   }
