@@ -159,31 +159,31 @@ The budgets are those of the constraints chapter, section Top ports, counted fro
      - 400
      - enqueue port registers
      - 244.2
-     - 13.6
+     - 13.7
    * - enqN_ready
      - fabric_clk
      - 400
      - enq3_ready, enq1_ready
      - 295.6
-     - 107.1
+     - 107.0
    * - crdN_valid, crdN_voq, crdN_cells
      - fabric_clk
      - 600
      - credit port registers
-     - 99.2
-     - 6.6
+     - 99.3
+     - 6.7
    * - crdN_ready
      - fabric_clk
      - 600
      - crd3_ready, crd2_ready
      - 111.7
-     - 89.1
+     - 89.0
    * - cmdN_ready
      - fabric_clk
      - 450
      - link buffers
      - 47.9
-     - 40.9
+     - 41.0
    * - cmdN_valid, cmdN_data
      - fabric_clk
      - 450
@@ -194,26 +194,26 @@ The budgets are those of the constraints chapter, section Top ports, counted fro
      - fabric_clk
      - 500
      - u_ahb registers
-     - 40.9
-     - 25.0
+     - 41.0
+     - 25.1
    * - hreadyout, hrdata, hresp
      - fabric_clk
      - 500
      - hrdata[30], hrdata[13]
-     - 53.2
-     - 74.3
+     - 53.1
+     - 74.2
    * - scan_in, scan_en, test_mode
      - fabric_clk
      - 445
      - first scan flops
-     - 264.9
-     - 20.2
+     - 265.0
+     - 20.3
    * - scan_out
      - fabric_clk, falling
      - 445
      - scan_out[3], scan_out[1]
-     - 356.8
-     - 104.5
+     - 363.0
+     - 102.3
    * - tms, tdi
      - tck
      - 8,000

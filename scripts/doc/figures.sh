@@ -70,10 +70,11 @@ session() {
   local script=$3
   shift 3
   echo "timing session $name"
-  env QT_QPA_PLATFORM=offscreen DESIGN=$level BUILD=$logs FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
-    INPUT_DB=$from/$level/final.odb SPEF=$from/$level/final.spef SLICE_DIR=$slice FLOW_SDC=/dev/null \
-    DONT_USE_CELLS="$DONT_USE_CELLS" "$@" \
-    limited ${DOC_FIGURES_SECONDS:-900} openroad -no_init -threads 1 -exit $script > $logs/$name.log 2>&1
+  # limited is a shell function, which env cannot start, so the settings are exported in a subshell
+  ( export QT_QPA_PLATFORM=offscreen DESIGN=$level BUILD=$logs FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+      INPUT_DB=$from/$level/final.odb SPEF=$from/$level/final.spef SLICE_DIR=$slice FLOW_SDC=/dev/null \
+      DONT_USE_CELLS="$DONT_USE_CELLS" "$@"
+    limited ${DOC_FIGURES_SECONDS:-900} openroad -no_init -threads 1 -exit $script ) > $logs/$name.log 2>&1
   local status=$?
   if [ $status -ne 0 ]; then
     misses="$misses, $name ended with $(limit_note $status ${DOC_FIGURES_SECONDS:-900}) ($(grep -m 1 -E '^(\[ERROR|Error)' $logs/$name.log | cut -c1-200))"
