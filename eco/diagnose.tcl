@@ -179,6 +179,7 @@ proc walk {label pin} {
       break
     }
     set inst [get_cells -of_objects $driver]
+    lappend ::walked [list $label [get_full_name $inst] [get_full_name $net]]
     lassign [[sta::sta_to_db_inst $inst] getLocation] x y
     puts [format "DIAG path %-40s %-36s %-22s (%5.1f,%5.1f) out %6.1f slew %5.1f fanout %d" $label [get_full_name $inst] \
       [get_property $inst ref_name] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] \
@@ -187,6 +188,7 @@ proc walk {label pin} {
     set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
   }
 }
+set walked {}
 set columns [dict create]
 foreach name $slices {
   dict set columns [lindex [leaf_of [get_pins $name/fabric_clk]] 0] $name
@@ -233,5 +235,32 @@ foreach side {max min} {
   }
   show "$check from inputs" [find_timing_paths -from [all_inputs -no_clocks] -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] $side
   show "$check to outputs" [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] $side
+}
+# picture of the clock paths just walked: their nets and buffers highlighted, each buffer
+# labelled with its threshold-voltage flavour and each slice with its clock pin's late arrival
+if {[info exists ::env(DIAG_PICTURE)]} {
+  gui::clear_highlights -1
+  foreach row $walked {
+    lassign $row label inst net
+    set group [expr {[lsearch -exact $slices $label] >= 0 ? 0 : 1}]
+    gui::highlight_net $net $group
+    set db_inst [$block findInst $inst]
+    gui::highlight_inst $inst $group
+    set master [[$db_inst getMaster] getName]
+    regexp {_([A-Z]+)$} $master -> flavour
+    set box [$db_inst getBBox]
+    add_label [expr {double([$box xMax]) / $dbu + 1}] [expr {double([$box yMax]) / $dbu + 1}] $flavour -size 14 -color white -anchor "bottom left"
+  }
+  foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    set late [get_property [get_pins $name/fabric_clk] arrival_max_rise]
+    add_label [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] \
+      [format "%s %.1f ps" $name $late] -size 16 -color yellow -anchor center
+  }
+  add_label [expr {double([[$block getDieArea] xMin]) / $dbu + 5}] [expr {double([[$block getDieArea] yMax]) / $dbu - 5}] \
+    $::env(DIAG_PICTURE_TITLE) -size 18 -color white -anchor "top left"
+  save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(DIAG_PICTURE)
+  puts "DIAG picture $::env(DIAG_PICTURE)"
 }
 puts "DIAG done"

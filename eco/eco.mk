@@ -1,4 +1,5 @@
-# Clock ECO of release 1.0's routed top (eco/clock_eco.tcl, then the flow's finish stage)
+# Clock ECO of release 1.0's routed top (eco/clock_eco.tcl, eco/setup_eco.tcl, then the flow's
+# finish stage)
 # It starts from build/fts_top/final.odb and its extraction, and writes its own database,
 # DEF, netlist, GDS and parasitics in ECO_BUILD; the top's own stages are left as they are.
 ECO_BUILD := build/fts_top_eco1
@@ -12,8 +13,14 @@ ECO_SLICE_MEAN := 8
 ECO_PORT_SKEW := 33
 ECO_SETTINGS := $(ECO_SLICE_ARRIVAL) $(ECO_SLICE_SPREAD) $(ECO_SLICE_MEAN) $(ECO_PORT_SKEW)
 
+# goal of the setup step, worst setup slack at SS (ps), and the hold slack that a swapped cell
+# keeps at every corner: release 1.0 signed off +15.4 ps, and the goal leaves a margin above it
+ECO_SETUP := 20
+ECO_HOLD_MARGIN := 10
+
 .PHONY: fts_top-eco1
-.PRECIOUS: $(ECO_BUILD)/9_eco.hash $(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/final.hash
+.PRECIOUS: $(ECO_BUILD)/9_eco.hash $(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/9_eco_setup.hash $(ECO_BUILD)/9_eco_setup.odb \
+  $(ECO_BUILD)/final.hash
 fts_top-eco1: $(ECO_BUILD)/final.odb $(ECO_BUILD)/scan_chains.txt
 
 $(ECO_BUILD)/9_eco.hash: build/fts_top/final.odb build/fts_top/final.spef build/fts_slice/fts_slice_SS.lib \
@@ -28,8 +35,21 @@ $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/9_eco.hash
 	  openroad -no_init -threads 4 -exit eco/clock_eco.tcl > $(ECO_BUILD)/9_eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/9_eco.log; exit 1; }
 
+# setup step: swaps of data cells on the worst setup paths, with both corners loaded
+$(ECO_BUILD)/9_eco_setup.hash: $(ECO_BUILD)/9_eco.odb eco/setup_eco.tcl flow/load.tcl $(VIEWS_fts_top) $(SDC_fts_top) FORCE
+	$(call stamp,$(ECO_SETUP) $(ECO_HOLD_MARGIN))
+
+$(ECO_BUILD)/9_eco_setup.odb: $(ECO_BUILD)/9_eco_setup.hash
+	@echo "fts_top: setup_eco.tcl"
+	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(ECO_BUILD)/9_eco.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+	  SLICE_DIR=build/fts_slice ECO_SPEF=build/fts_top/final.spef ECO_OUT=$(ECO_BUILD) \
+	  ECO_SETUP=$(ECO_SETUP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  openroad -no_init -threads 4 -exit eco/setup_eco.tcl > $(ECO_BUILD)/9_eco_setup.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/9_eco_setup.log; exit 1; }
+
 # fill, netlist, DEF, GDS and parasitics by the flow's own finish stage
-$(ECO_BUILD)/final.hash: $(ECO_BUILD)/9_eco.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) flow/finish.tcl \
+$(ECO_BUILD)/final.hash: $(ECO_BUILD)/9_eco_setup.odb $(VIEWS_fts_top) $(subst %,fts_top,$(BACKEND_SCRIPTS)) flow/finish.tcl \
     $(SDC_fts_top) $(MACRO_GDS_fts_top) FORCE
 	$(call stamp,)
 
@@ -37,7 +57,7 @@ $(ECO_BUILD)/final.odb: private NUM_CORES := $(BACKEND_CORES)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.hash
 	@echo "fts_top: finish.tcl on the ECO"
 	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$(ECO_BUILD)/9_eco.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+	  INPUT_DB=$(ECO_BUILD)/9_eco_setup.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
 	  SLICE_DIR=build/fts_slice MACRO_GDS='$(MACRO_GDS_fts_top)' \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/finish.tcl > $(ECO_BUILD)/final.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/final.log; exit 1; }

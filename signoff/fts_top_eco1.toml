@@ -11,12 +11,13 @@ odb = "build/fts_top_eco1/final.odb"
 gds = "build/fts_top_eco1/final.gds"
 
 # The clock ECO (eco/clock_eco.tcl) swaps the threshold-voltage flavour of a few clock
-# buffers of release 1.0's routed top, each keeping its size, footprint, pins and place, so
+# buffers of release 1.0's routed top, and its setup step (eco/setup_eco.tcl) that of a few
+# data cells on the worst setup paths; each cell keeps its size, footprint, pins and place, so
 # that no cell moves and no wire changes.
 [frozen]
 start = "build/fts_top/final.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a clock ECO on release 1.0's routed database: clock buffers change flavour, and nothing else may change"
+reason = "release 1.1 is a clock ECO on release 1.0's routed database: clock buffers, and data cells on the worst setup paths, change threshold-voltage flavour, and nothing else may change"
 
 # targets of the ECO that sign-off measures; the others are in scripts/sim/targets.tcl
 # port skew at most 40 ps (release 1.0: 50.6 ps)
