@@ -237,30 +237,47 @@ foreach side {max min} {
   show "$check to outputs" [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] $side
 }
 # picture of the clock paths just walked: their nets and buffers highlighted, each buffer
-# labelled with its threshold-voltage flavour and each slice with its clock pin's late arrival
+# labelled with its threshold-voltage flavour and each slice with its clock pin's late
+# arrival; the drawing commands run in the layout viewer, without a window
 if {[info exists ::env(DIAG_PICTURE)]} {
-  gui::clear_highlights -1
+  # the viewer's select takes a glob pattern
+  proc exact {name} {
+    return [regsub -all {[][*?\\]} $name {\\&}]
+  }
+  proc at {x y} {
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  }
+  set draw {}
   foreach row $walked {
     lassign $row label inst net
     set group [expr {[lsearch -exact $slices $label] >= 0 ? 0 : 1}]
-    gui::highlight_net $net $group
+    lappend draw "incr ::selected \[[list select -type Net -name [exact $net] -highlight $group]\]"
+    lappend draw "incr ::selected \[[list select -type Inst -name [exact $inst] -highlight $group]\]"
     set db_inst [$block findInst $inst]
-    gui::highlight_inst $inst $group
-    set master [[$db_inst getMaster] getName]
-    regexp {_([A-Z]+)$} $master -> flavour
+    regexp {_([A-Z]+)$} [[$db_inst getMaster] getName] -> flavour
     set box [$db_inst getBBox]
-    add_label [expr {double([$box xMax]) / $dbu + 1}] [expr {double([$box yMax]) / $dbu + 1}] $flavour -size 14 -color white -anchor "bottom left"
+    lappend draw [list add_label -position [at [$box xMax] [$box yMax]] -color white -size 11 -anchor "bottom left" $flavour]
   }
   foreach name $slices {
     set box [[$block findInst $name] getBBox]
     set late [get_property [get_pins $name/fabric_clk] arrival_max_rise]
-    add_label [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] \
-      [format "%s %.1f ps" $name $late] -size 16 -color yellow -anchor center
+    lappend draw [list add_label -position [at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2 - 12 * $dbu}]] \
+      -color yellow -size 14 -anchor "top center" [format "%.1f ps" $late]]
   }
-  add_label [expr {double([[$block getDieArea] xMin]) / $dbu + 5}] [expr {double([[$block getDieArea] yMax]) / $dbu - 5}] \
-    $::env(DIAG_PICTURE_TITLE) -size 18 -color white -anchor "top left"
-  save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(DIAG_PICTURE)
+  set die [$block getDieArea]
+  lappend draw [list add_label -position [at [$die xMin] [$die yMin]] -color white -size 14 -anchor "bottom left" \
+    " $::env(DIAG_PICTURE_TITLE)"]
+  lappend draw [list save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(DIAG_PICTURE)]
+  lappend draw gui::hide
+  set ::selected 0
+  gui::show [join $draw "\n"] false
+  if {$::selected != 2 * [llength $walked]} {
+    error "the viewer found $::selected of the [expr {2 * [llength $walked]}] nets and buffers to highlight"
+  }
+  if {![file exists $::env(DIAG_PICTURE)]} {
+    error "no picture was written to $::env(DIAG_PICTURE)"
+  }
   puts "DIAG picture $::env(DIAG_PICTURE)"
 }
 puts "DIAG done"
