@@ -6,9 +6,10 @@ TOP_DIR ?= build/fts_top
 TOP_SIGNOFF ?= build/signoff/fts_top
 export TOP_DIR TOP_SIGNOFF
 
-# on the clock ECO's top, the targets script holds the slices' clock pins to the ECO's arrival
-TARGETS_SLICE_ARRIVAL ?= $(if $(filter $(ECO_BUILD),$(TOP_DIR)),$(ECO_SLICE_ARRIVAL))
-export TARGETS_SLICE_ARRIVAL
+# on the clock ECO's top, the targets script holds the slices' clock pins to the ECO's arrival;
+# it is given on the script's command line and never taken from the environment, since an outer
+# make (make signoff) exports its own value, empty for release 1.0's top, to every make below it
+targets_slice_arrival = $(if $(filter $(ECO_BUILD),$(TOP_DIR)),$(ECO_SLICE_ARRIVAL))
 
 xcheck:
 	@bash scripts/sim/xcheck.sh
@@ -23,4 +24,4 @@ flat-timing:
 	@bash scripts/sim/flat_timing.sh
 
 targets:
-	@bash scripts/sim/targets.sh
+	@TARGETS_SLICE_ARRIVAL='$(targets_slice_arrival)' bash scripts/sim/targets.sh
