@@ -1,7 +1,7 @@
 Integration
 ===========
 
-fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of run r2, the layout of release 1.0 (commit 77b8c56, tag v1.0): one make signoff on a clean clone of commit e99f307, which built both levels and ran the sign-off of each on its layout, unless a table names another source. Figures credited to make doc-figures come from static timing of run r2's layouts and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
+fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of release 1.1, the layout of run r4: one make signoff on a clean clone of commit 40dedbd, which rebuilt release 1.0's layout of both levels, ran the clock ECO on the routed top (eco/) and ran the sign-off of the slice and of the ECO's top, unless a table names another source. The clocks, port budgets and supplies are run r4's. The outline, pins, routing layers and slice abstract give the figures of run r2, the layout of release 1.0 (commit 77b8c56, tag v1.0), which run r4 rebuilt with the same floorplan, pins and slice: make doc-figures gave the same pin tables, floorplan rows and slice figures on both runs. The ECO changes the threshold-voltage flavour of eight cells of the top and no wire, place or pin. The wire lengths by layer are run r2's; run r4's detailed route may differ from them slightly, since the router's result varies between runs. Figures credited to make doc-figures come from static timing of the named run's layouts and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
 
 Outline
 -------
@@ -98,32 +98,32 @@ fabric_clk enters at the middle of the north edge and drives one tree, which fee
 ==============================================  ========================  ====================
 Figure                                          Value                     Source
 ==============================================  ========================  ====================
-insertion delay of the top, SS                  307.9 to 455.6 ps         run r2, make targets
-mean port register arrival, SS / TT / FF        375.5 / 288.5 / 239.8 ps  run r2
-port registers about their mean arrival, SS     within 50.6 ps (1,909)    run r2
-setup skew counting the slices' clock pins, SS  227.6 ps                  run r2, make targets
-clock slew at the top's registers, TT           57.6 ps (60 ps allowed)   run r2
-insertion delay inside the slice, SS            170.9 to 218.8 ps         run r2, make targets
-mean register arrival inside the slice, SS      191.2 ps                  run r2
-tck mean port register arrival, SS / TT / FF    146.6 / 112.0 / 93.4 ps   run r2
+insertion delay of the top, SS                  308.0 to 439.3 ps         run r4, make targets
+mean port register arrival, SS / TT / FF        375.4 / 288.4 / 239.8 ps  run r4
+port registers about their mean arrival, SS     within 35.5 ps (1,909)    run r4
+setup skew counting the slices' clock pins, SS  212.2 ps                  run r4, make targets
+clock slew at the top's registers, TT           57.6 ps (60 ps allowed)   run r4
+insertion delay inside the slice, SS            170.9 to 218.8 ps         run r4, make targets
+mean register arrival inside the slice, SS      191.2 ps                  run r4
+tck mean port register arrival, SS / TT / FF    146.6 / 112.0 / 93.4 ps   run r4
 ==============================================  ========================  ====================
 
-The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run r2). A slice's registers see this arrival plus the slice's own insertion delay.
+The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run r4). A slice's registers see this arrival plus the slice's own insertion delay.
 
 ========  ===============  ==========  =========
 Slice     Place            Early (ps)  Late (ps)
 ========  ===============  ==========  =========
-u_slice0  column 0, north  190.6       219.5
-u_slice1  column 0, south  190.6       219.5
-u_slice2  column 1, north  192.9       221.9
-u_slice3  column 1, south  193.1       222.2
-u_slice4  column 2, north  225.8       258.4
-u_slice5  column 2, south  226.2       258.9
-u_slice6  column 3, north  220.8       252.8
-u_slice7  column 3, south  220.8       252.8
+u_slice0  column 0, north  206.0       237.3
+u_slice1  column 0, south  206.0       237.3
+u_slice2  column 1, north  208.3       239.8
+u_slice3  column 1, south  208.6       240.1
+u_slice4  column 2, north  211.2       241.9
+u_slice5  column 2, south  211.7       242.4
+u_slice6  column 3, north  213.3       244.3
+u_slice7  column 3, south  213.3       244.3
 ========  ===============  ==========  =========
 
-The late arrivals at the slices' pins spread over 39.4 ps (97.3 ps in run b8, before each slice column had its own buffer). The east half arrives later because the global router gives the east trunk segment of the tree a longer or more loaded path through the spine's centre (runs/fts_top_clock_r2.txt). Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run r2: setup +15.4 ps at SS, hold +4.7 ps at FF). Flat timing across both levels on the same layouts gave setup +15.4 ps at SS and hold +1.7 ps at FF in every mode (make flat-timing in run r2).
+The late arrivals at the slices' pins spread over 7.0 ps in release 1.1, against 39.4 ps in release 1.0 (run r2: 219.5 to 222.2 ps in the west half, 252.8 to 258.9 ps in the east), where the global router gave the east trunk segment of the tree a longer path through the spine's centre (runs/fts_top_clock_r2.txt). Release 1.1's clock ECO changes the threshold-voltage flavour of four buffers on the slices' clock paths, which puts the pins near 245 ps, the top registers' median arrival less the slice's own insertion delay, and of two buffers above the latest port registers (runs/fts_top_eco1_diagnosis.rst). Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run r4: setup +26.1 ps at SS, hold +5.0 ps at FF). Flat timing across both levels on the same layouts gave setup +26.1 ps at SS and hold +5.0 ps at FF in every mode, the worst hold path inside the top (make flat-timing in run r4). At FF the port registers stand within 39.0 ps of their mean, and at TT within 37.4 ps.
 
 Resets
 ------
@@ -135,14 +135,14 @@ fabric_rst_n  south, 241.068  asserts asynchronously, released through two flops
 trst_n        north, 415.932  resets the TAP asynchronously, no effect on the fabric side but to stop a running MBIST
 ============  ==============  =======================================================================================
 
-While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run r2 the fabric reset meets its bound of 1,000 ps with 111.7 ps to spare at SS (to crd3_ready), and trst_n meets recovery with 655.0 ps at SS (make doc-figures on run r2).
+While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run r4 the fabric reset meets its bound of 1,000 ps with 111.7 ps to spare at SS (to crd3_ready), and trst_n meets recovery with 655.0 ps at SS (make doc-figures on run r4, as on run r2).
 
 In scan test, test_mode bypasses the fabric reset synchronizer, so the chip's test controller must drive fabric_rst_n as the test description asks (Test, section Modes).
 
 Port budgets
 ------------
 
-The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run r2). Sign-off's slack check in run r2 found the worst paths inside the block (setup +15.4 ps at SS, hold +4.7 ps at FF).
+The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run r4). Sign-off's slack check in run r4 found the worst paths inside the block (setup +26.1 ps at SS, hold +5.0 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -159,61 +159,61 @@ The budgets are those of the constraints chapter, section Top ports, counted fro
      - 400
      - enqueue port registers
      - 244.2
-     - 13.7
+     - 13.6
    * - enqN_ready
      - fabric_clk
      - 400
      - enq3_ready, enq1_ready
      - 295.6
-     - 107.0
+     - 107.1
    * - crdN_valid, crdN_voq, crdN_cells
      - fabric_clk
      - 600
      - credit port registers
-     - 99.3
-     - 6.7
+     - 99.2
+     - 6.5
    * - crdN_ready
      - fabric_clk
      - 600
      - crd3_ready, crd2_ready
      - 111.7
-     - 89.0
+     - 89.1
    * - cmdN_ready
      - fabric_clk
      - 450
      - link buffers
      - 47.9
-     - 41.0
+     - 40.9
    * - cmdN_valid, cmdN_data
      - fabric_clk
      - 450
      - cmd7_valid, cmd7_data[1]
      - 271.6
-     - 64.7
+     - 64.8
    * - AHB-Lite inputs
      - fabric_clk
      - 500
      - u_ahb registers
-     - 41.0
-     - 25.1
+     - 40.9
+     - 25.0
    * - hreadyout, hrdata, hresp
      - fabric_clk
      - 500
      - hrdata[30], hrdata[13]
-     - 53.1
-     - 74.2
+     - 53.2
+     - 74.3
    * - scan_in, scan_en, test_mode
      - fabric_clk
      - 445
      - first scan flops
-     - 265.0
-     - 20.3
+     - 264.9
+     - 20.2
    * - scan_out
      - fabric_clk, falling
      - 445
      - scan_out[3], scan_out[1]
-     - 363.0
-     - 102.3
+     - 364.1
+     - 102.7
    * - tms, tdi
      - tck
      - 8,000
@@ -233,7 +233,7 @@ The budgets are those of the constraints chapter, section Top ports, counted fro
      - 111.7
      - not checked
 
-Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run r2).
+Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run r4).
 
 Supplies and power
 ------------------

@@ -1,7 +1,7 @@
 Test
 ====
 
-fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run r2, the layout of release 1.0 (commit 77b8c56, tag v1.0; one make signoff on a clean clone of commit e99f307, which built both levels), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on run r2), which is not one of the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run.
+fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run r2, the layout of release 1.0 (commit 77b8c56, tag v1.0; one make signoff on a clean clone of commit e99f307, which built both levels), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on run r2), which is not one of the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run. Release 1.1 (run r4) changes only the threshold-voltage flavour of eight cells of the top, none of them a flop, latch or clock gate, and no connection: its chain files are the same as run r2's but for their headers, and make scan-sim and make mbist-sim passed on its netlists (run r4), so the figures of this chapter hold for both releases.
 
 Scan
 ----

@@ -8,7 +8,11 @@ parasitics of run r2's release run). Arrivals are late (max) rising arrivals in 
 SDC's 5% derates; they stand about 30 ps above sign-off's, which counts from the clock port's
 edge after its driving cell, and differences between them are the same. The tool's lines are in
 ``runs/eco1/diagnosis_r2_SS.txt`` and ``runs/eco1/diagnosis_r2_FF.txt``; the flat figures are
-run r2's ``make flat-timing`` (``runs/flat_timing_r2.txt``).
+run r2's ``make flat-timing`` (``runs/flat_timing_r2.txt``). The same script on run r4's rebuild of release 1.0
+and on its ECO (release 1.1) wrote ``runs/eco1/diagnosis_r4_SS.txt``, ``diagnosis_r4_FF.txt``,
+``diagnosis_eco1_SS.txt`` and ``diagnosis_eco1_FF.txt``; run r4's rebuild reads within 0.1 ps of
+run r2 on every region and slice pin, and its pictures of the walked clock paths are
+``runs/fts_top_eco1_before.png`` and ``runs/fts_top_eco1_after.png``.
 
 Register arrivals by region (SS)
 --------------------------------
@@ -106,3 +110,32 @@ buffers by query: the nine on the slices' clock paths whose sinks are only slice
 and, for the register furthest from the port registers' mean, its leaf and the two buffers
 above. It takes, one at a time, the swap that helps most, and refuses any that costs the worst
 setup or hold slack at SS.
+
+The setup step
+--------------
+
+Run r3, a clean ``make signoff`` of commit a4f0574 with the clock swaps alone, rebuilt release
+1.0's top with the same twelve router threads but routed it slightly differently from run r2
+(19,328 violations after the router's first pass against 19,330, and 59 against 78 after the
+fourth), and its worst setup path, the same u_crd_steer.moving[0] to moving[2], stood at
++14.8 ps at SS where run r2 signed off +15.4 ps. Sign-off of that ECO measured +14.8 ps, below
+the release's figure that the targets keep (its slack reports; the run was stopped before its
+end). The clock swaps touch no cell of that path. Run r4, a clean run of commit 40dedbd, routed
+the top to +15.4 ps again (19,330, 3,447, 2,589, 69, 6, 6 and 0 violations), so the detailed
+route's result varies between runs at twelve threads on one machine, and the release's setup
+should not rest on it.
+
+The path's last stage, _57497_ (AOI21x1, RVT), drives 10.2 fF with a 171 ps slew into
+moving[2]'s D pin (run r3's sign-off path report); the AO21x1 that drives 18 fF with a 202 ps
+slew earlier on the path is already SLVT.
+
+eco/setup_eco.tcl, run after the clock swaps with SS and FF loaded as in the flow's own
+swap stage, takes the worst setup path while it stands below 20 ps at SS, tries each of its
+data cells (no register, latch or clock gate) at SLVT, and keeps the swap that lifts that
+path's endpoint most, unless it lowers the design's worst hold slack or leaves the cell's own
+hold slack under 10 ps. In run r4, and on run r3's build resumed at commit 40dedbd by
+``make eco1-release``, it takes the same two swaps. In run r4, _57497_ RVT to
+SLVT lifts the path to moving[2] from +15.4 to +50.8 ps (run r3: from +14.8 to +49.6 ps), and
+wire20128 (BUFx16f, RVT to SLVT) the scan path into g_scan[4]'s lockup latch from +17.9 to
++31.5 ps; the worst setup path is then u_crd_steer.g_slice[7].room[1] at +26.1 ps (run r3:
++26.0 ps), and the worst hold slack is unchanged (runs/eco1/eco_setup_report.txt).

@@ -55,6 +55,14 @@ r2   713c4de    fts_top    release         +15.4     0          4.7     0       
 r2   77b8c56    fts_slice  release         +39.3     0          9.2     0         0      52.6%        release 1.0 (tag v1.0): SIGNOFF PASS, 29 checks, record 17 of 17
 r2   77b8c56    fts_top    release         +15.4     0          4.7     0         0      71.6%        release 1.0 (tag v1.0): SIGNOFF PASS, 31 checks, faults 11 of 11
 c4   (scratch)  fts_top    global route    -15.1     -198.5     10.0    0         -      71.6%        trunk segments at twice width and spacing: slice clock pins 265.9-274.8 ps
+r3   a4f0574    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        clean clone; 23 min to views; sign-off SIGNOFF PASS, 28 checks
+r3   a4f0574    fts_top    final, routed   +14.8     0          4.2     0         0      71.6%        release 1.0 rebuilt: router 19,328, 3,432, 2,578, 59, 7, 6, 6, 0 violations
+r3   a4f0574    fts_top    ECO, clock      +14.8     0          5.1     0         0      71.6%        six clock swaps; sign-off stopped: setup +14.8 ps below the goal of +15.4
+r4   40dedbd    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        release 1.1 run: clean clone; sign-off SIGNOFF PASS, 28 checks
+r4   40dedbd    fts_top    final, routed   +15.4     0          4.2     0         0      71.6%        release 1.0 rebuilt as in run r2; router 19,330, 3,447, 2,589, 69, 6, 6, 0
+r4   40dedbd    fts_top    ECO, final      +26.1     0          4.2     0         0      71.6%        six clock and two setup swaps; slice pins 7.0 ps apart, port skew 34.3 ps
+r4   40dedbd    fts_top    ECO sign-off    +26.1     0          5.0     0         0      71.6%        fts_top_eco1: SIGNOFF PASS, 31 checks; frozen 8 cells resized; port skew 38.96 ps
+r4   «REL»      fts_top    ECO release     «S»       0          «H»     0         0      71.6%        «RNOTE»
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.
