@@ -62,9 +62,11 @@ r4   40dedbd    fts_slice  final, routed   +39.3     0          9.2     0       
 r4   40dedbd    fts_top    final, routed   +15.4     0          4.2     0         0      71.6%        release 1.0 rebuilt as in run r2; router 19,330, 3,447, 2,589, 69, 6, 6, 0
 r4   40dedbd    fts_top    ECO, final      +26.1     0          4.2     0         0      71.6%        six clock and two setup swaps; slice pins 7.0 ps apart, port skew 34.3 ps
 r4   40dedbd    fts_top    ECO sign-off    +26.1     0          5.0     0         0      71.6%        fts_top_eco1: SIGNOFF PASS, 31 checks; frozen 8 cells resized; port skew 38.96 ps
-r4   «REL»      fts_top    ECO release     «S»       0          «H»     0         0      71.6%        «RNOTE»
+r4   c07250b    fts_top    ECO release     +26.1     0          5.0     0         0      71.6%        release 1.1 (tag v1.1): fts_top_eco1 SIGNOFF PASS, 32 checks, faults 11 of 11, record 19 of 19
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.
 
 Release 1.0 is commit 77b8c56 (tag v1.0) with the layout of run r2, whose design files are the same as at commit e99f307. Its release runs (rows r2 release) are recorded in runs/backend.rst, section "Release 1.0", with excerpts in runs/fts_slice_release_r2.txt, runs/fts_top_release_r2.txt and, for the first top release run, runs/fts_top_release_r2_first.txt.
+
+Release 1.1 is commit c07250b (tag v1.1) with the layout of run r4: release 1.0's slice and release 1.0's top with the clock ECO of eco/ (rows r4). Run r3 was a clean run with the clock swaps alone, whose top routed to +14.8 ps of setup and whose sign-off was stopped; the ECO's setup step was written from it. Both are recorded in runs/backend.rst, section "Release 1.1: clock ECO", with excerpts in runs/fts_top_eco1_signoff_r4.txt, runs/fts_slice_signoff_r4.txt, runs/fts_top_eco1_release_r4.txt, runs/flat_timing_r4.txt and runs/targets_r4.txt, and the diagnosis in runs/fts_top_eco1_diagnosis.rst.

@@ -4,7 +4,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 ![fts_top, routed (run r2): eight slices around the spine, with the top's clock tree](runs/fts_top_final.png)
 
-Release 1.1 is commit c07250b with the layout of run r4: release 1.0's slice, and release 1.0's top with a clock ECO on its routed database (eco/). Run r4 is one `make signoff` on a clean clone of commit 40dedbd, with build/ linked to an empty folder, which rebuilt both levels from synthesis to GDS as release 1.0 does, ran the ECO on the routed top, ran `signoff run` on fts_slice and on the ECO's configuration signoff/fts_top_eco1.toml, ran the project's scripts on the ECO's netlists and wrote the hand-off views from the ECO's database. Both give SIGNOFF PASS there: fts_slice with 28 checks and fts_top_eco1 with 31, among them frozen (5 of 5: 8 cells resized, none added, removed or moved, no net rerouted), goals (7 of 7), slack in every mode and corner (setup +26.1 ps at SS, hold +5.0 ps at FF), clocks, electrical, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants, coverage and the three planted faults that need no release. On run r4's netlists xcheck, mbist-sim (a clean run and twelve planted faults), scan-sim, targets, the chain and floorplan checks, the hand-off views and their read-back, the pin order and the chain files passed, and flat-timing gave setup +26.1 ps at SS and hold +5.0 ps at FF in every mode. The whole `make signoff` took 2 h 25 min (14:26 to 16:51). Its targets step left out the two rows of the slices' clock pins, since the outer make exported an empty arrival to it; commit e1180f6 gives the arrival on the script's command line, and the targets step run so on run r4's layout gives both rows, 7.0 ps and 240.9 ps, and PASS (runs/eco1/targets_make_signoff_fix.txt). The release run (`signoff run signoff/fts_top_eco1.toml --release` on run r4's layout) gives «RELVERDICT». Between commits 40dedbd and c07250b only the diagnosis script, which neither the build nor sign-off runs, runs/signoff.csv (run r4's record) and signoff/pending (one row removed) changed. `make signoff` does not run the sign-off of release 1.0's own configuration, signoff/fts_top.toml, on the rebuilt top, to save about 75 minutes; `signoff run signoff/fts_top.toml` runs it by hand.
+Release 1.1 is commit c07250b with the layout of run r4: release 1.0's slice, and release 1.0's top with a clock ECO on its routed database (eco/). Run r4 is one `make signoff` on a clean clone of commit 40dedbd, with build/ linked to an empty folder, which rebuilt both levels from synthesis to GDS as release 1.0 does, ran the ECO on the routed top, ran `signoff run` on fts_slice and on the ECO's configuration signoff/fts_top_eco1.toml, ran the project's scripts on the ECO's netlists and wrote the hand-off views from the ECO's database. Both give SIGNOFF PASS there: fts_slice with 28 checks and fts_top_eco1 with 31, among them frozen (5 of 5: 8 cells resized, none added, removed or moved, no net rerouted), goals (7 of 7), slack in every mode and corner (setup +26.1 ps at SS, hold +5.0 ps at FF), clocks, electrical, routing, drc, lvs, ir (1.37% and 1.29%), bench, mutants, coverage and the three planted faults that need no release. On run r4's netlists xcheck, mbist-sim (a clean run and twelve planted faults), scan-sim, targets, the chain and floorplan checks, the hand-off views and their read-back, the pin order and the chain files passed, and flat-timing gave setup +26.1 ps at SS and hold +5.0 ps at FF in every mode. The whole `make signoff` took 2 h 25 min (14:26 to 16:51). Its targets step left out the two rows of the slices' clock pins, since the outer make exported an empty arrival to it; commit e1180f6 gives the arrival on the script's command line, and the targets step run so on run r4's layout gives both rows, 7.0 ps and 240.9 ps, and PASS (runs/eco1/targets_make_signoff_fix.txt). The release run (`signoff run signoff/fts_top_eco1.toml --release` on run r4's layout) gives SIGNOFF PASS with 32 checks: the 31 of run r4's sign-off with the same figures, faults with 11 of 11 items (each of the project's planted faults made its check fail, and each check passed without it) and record with 19 of 19 figures as in runs/signoff.csv (runs/fts_top_eco1_release_r4.txt, 54 minutes). Release 1.1 is marked by the tag v1.1 on commit c07250b in the local repository. Between commits 40dedbd and c07250b only the diagnosis script, which neither the build nor sign-off runs, runs/signoff.csv (run r4's record) and signoff/pending (one row removed) changed. `make signoff` does not run the sign-off of release 1.0's own configuration, signoff/fts_top.toml, on the rebuilt top, to save about 75 minutes; `signoff run signoff/fts_top.toml` runs it by hand.
 
 From 1.0 to 1.1 (runs/backend.rst, section "Release 1.1: clock ECO"; runs/fts_top_eco1_diagnosis.rst): the ECO swaps the threshold-voltage flavour of six clock buffers and two data cells of the routed top, each keeping its footprint, pins and place, so no cell moves and no wire changes (sign-off's frozen check: 8 cells resized, none added, removed or moved, no net rerouted). The slices' clock pins now arrive within 7.0 ps of each other at SS with a mean of 240.9 ps (release 1.0: 39.4 ps and 238.2 ps), the port registers stand within 35.5 ps of their mean at SS and 38.96 ps at FF, the worst corner (release 1.0: 50.6 ps at SS), the clock slew is 57.565 ps at TT as before, on a pin that the ECO does not touch, and setup at SS and hold at FF are +26.1 and +5.0 ps at sign-off (+15.4 and +4.7 ps) and +26.1 and +5.0 ps flat (+15.4 and +1.7 ps). The slice, the RTL, the constraints and the flow up to the top's final database are unchanged.
 
@@ -72,7 +72,7 @@ The test command of CI is `make check`, which `.ci/run` calls. The build folder 
 
 ## Documents
 
-doc/specification.rst is the specification with its floorplan, outline and clocking, doc/interface.rst the ports, registers and protocols of both levels, doc/design_review.rst the review table, doc/constraints.rst the derivation of the timing budgets, doc/model_findings.rst what the Murphi models check, doc/test.rst the scan chains, TAP and MBIST procedure for the test team, and doc/integration.rst the outline, clocks, resets, budgets, supplies and layers for chip integration. runs/ holds the run records: runs/index.rst, runs/synthesis_size.rst, runs/placement.rst and runs/backend.rst.
+doc/specification.rst is the specification with its floorplan, outline and clocking, doc/interface.rst the ports, registers and protocols of both levels, doc/design_review.rst the review table, doc/constraints.rst the derivation of the timing budgets, doc/model_findings.rst what the Murphi models check, doc/test.rst the scan chains, TAP and MBIST procedure for the test team, and doc/integration.rst the outline, clocks, resets, budgets, supplies and layers for chip integration. runs/ holds the run records: runs/index.rst, runs/synthesis_size.rst, runs/placement.rst, runs/backend.rst and, for release 1.1's clock ECO, runs/fts_top_eco1_diagnosis.rst.
 
 ## Status
 
