@@ -86,5 +86,6 @@ Open, each with its figure in signoff/pending where it is an item of a check:
 
 * two mutant survivors at the top: 95 is argued equivalent, and 12's equivalence proof was not decided (runs/fts_top_mutant_survivors.txt);
 * the detailed route of the top is not repeatable at twelve threads: runs r3 and r4 of the same design files gave +14.8 and +15.4 ps of setup at SS on the flow's report (run r2: +15.4 ps). The ECO's setup step keeps release 1.1 above release 1.0's figure on both, but a rebuild of release 1.0 alone may not reproduce run r2's figures exactly.
+* release 1.1's commit c07250b still has the make setting that left the slices' clock-pin rows out of make signoff's targets step; commit e1180f6 fixes it, and no clean `make signoff` has been run at or after that commit yet.
 
 `signoff` is the project's sign-off and is named here as a tool the project needs. No check of it was found wrong, so signoff/pending holds no 'tool:' row.
