@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below was shown with a concrete failing case, and the plan was changed as given. A second reading of the plan and the requirements added findings S1 to S6, and the first top placement added S7. The last column names the bench run, model or flow run that covers the finding. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below was shown with a concrete failing case, and the plan was changed as given. A second reading of the plan and the requirements added findings S1 to S6, and the first top placement added S7. Findings E1 to E5 belong to release 1.2, which adds LINK_MASK and LINK_DRAINED to the routed top of release 1.1 by a functional ECO. The last column names the bench run, model or flow run that covers the finding. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - fabric_rst_n enters at the middle of the south edge, and each pin's gate is the last cell before the pin.
      - top placement at SS in func mode (runs/)
+   * - E1
+     - With the drained bit formed from the mask register, a read of LINK_DRAINED whose address phase is the LINK_MASK write's data phase returns 1 for an empty link while a descriptor granted to that link in the same cycle is still on its way. Software stops the link and the command appears on it afterwards.
+     - high
+     - The bit is formed at the allocator from the mask bit that the allocator applies and a full room count. Once the applied bit is set no grant can lower the count, so a 1 read at any time holds until the mask bit is cleared.
+     - top bench, test=drained_poll (a poll in the write's data phase and in every later cycle, with a grant to that link in the write's cycle)
+   * - E2
+     - A link whose partner has failed stops accepting with commands in its buffer, and masking it never sets its drained bit, because those commands can leave through no other link.
+     - high
+     - The aim is limited to links that still accept commands. The specification (section Links out of service) states that a command leaves only through the link that it was granted to and that such a link still needs the fabric reset.
+     - top bench, test=masked_not_ready (the bit stays 0 while ready is low and the other links carry every other burst, then sets once the held commands leave)
+   * - E3
+     - With every link masked, a VOQ write or disable waits for earlier bursts that no link will accept, and BUSY never clears.
+     - medium
+     - The interface (section Indirect VOQ access) states that such an access completes only after a link is unmasked, and the procedure keeps at least one link unmasked while software issues VOQ writes or disables.
+     - top bench, test=masked_disable (BUSY holds until one link is unmasked, then clears with no burst of that VOQ after it)
+   * - E4
+     - Mask flops placed by the ECO on a clock leaf that a clock gate controls load LINK_MASK only while that gate is open.
+     - medium
+     - The mask flops join a leaf that no clock gate controls, found by query.
+     - the ECO stage's own check (eco/), which fails the stage on a gated leaf and was seen to fail once; the top bench's mask tests on the ECO's netlist in sign-off
+   * - E5
+     - Stitching the new mask flops into a scan chain could bypass a lockup latch, which leaves a shift path between clock branches without one.
+     - medium
+     - The new flops go only between two flops of a top segment, ahead of that segment's lockup latch.
+     - scan shift simulation of every chain on the ECO's netlist (make scan-sim); shift-mode hold at FF in sign-off and in flat timing

@@ -139,6 +139,26 @@ While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hre
 
 In scan test, test_mode bypasses the fabric reset synchronizer, so the chip's test controller must drive fabric_rst_n as the test description asks (Test, section Modes).
 
+Links out of service
+--------------------
+
+Added in release 1.2. Chip software takes a fabric link out of service, for retraining or maintenance of the link, through LINK_MASK and LINK_DRAINED (Interface, section Links out of service), with no fabric reset and no burst left behind. The link must still accept commands when it is masked.
+
+To take link N out of service:
+
+1. Set bit N of LINK_MASK, keeping the other bits as they are.
+2. Poll LINK_DRAINED until bit N reads 1.
+3. Only then stop the link.
+
+To return link N to service:
+
+1. Bring the link up, so that cmdN_ready is driven by its partner again.
+2. Clear bit N of LINK_MASK.
+
+At least one link must stay unmasked while software issues VOQ writes or disables, because with every link masked such an access stays busy until a link is unmasked (Interface, section Indirect VOQ access). The throughput with links masked is given in the specification, section Links out of service.
+
+A link that stops accepting with commands in its buffer, because its partner failed, cannot be drained by the mask and still needs the fabric reset, as in release 1.1 (Specification, section Links out of service). The fabric reset clears LINK_MASK, so software masks a link that is still out of service again before it sets CTRL.ENABLE.
+
 Port budgets
 ------------
 

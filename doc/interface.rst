@@ -71,7 +71,7 @@ Scheduling
 
 While CTRL.ENABLE is 1, every slice picks with two contexts. Context 0 uses MAX0 as its maximum and context 1 uses MAX1. A context whose maximum is 0 does not pick. Each context serves the eligible VOQs of its slice round robin. Every eligible VOQ is picked within a bounded number of cycles whatever the other traffic, including a stream of reports or grants to that VOQ. A VOQ can be picked in consecutive cycles, by either context.
 
-A slice makes two picks per cycle while it has enough eligible VOQs in different state macros (local VOQ l is in state macro l mod 4) and room in its descriptor queues. The eight command ports together carry eight commands per cycle when every link is ready and at least eight contexts have descriptors. A credit grant accepted at a crd port for an otherwise idle, enabled VOQ with backlog produces its burst command at a cmd port within 20 cycles when nothing contends.
+A slice makes two picks per cycle while it has enough eligible VOQs in different state macros (local VOQ l is in state macro l mod 4) and room in its descriptor queues. The eight command ports together carry eight commands per cycle when every link is ready and unmasked and at least eight contexts have descriptors. The throughput with masked links is given in the specification, section Links out of service. A credit grant accepted at a crd port for an otherwise idle, enabled VOQ with backlog produces its burst command at a cmd port within 20 cycles when nothing contends and every link is unmasked.
 
 fts_top ports
 -------------
@@ -127,7 +127,7 @@ Ready stays low while a port's slice is busy. A port whose head waits for a busy
 Command ports
 ~~~~~~~~~~~~~
 
-cmdN_valid rises with a burst command and stays high with its data until cmdN_ready is high at a rising edge. A burst may leave on any link. Every cycle, each link with buffer room takes a descriptor from a distinct source, so with all links ready and at least eight sources holding descriptors, eight commands leave per cycle.
+cmdN_valid rises with a burst command and stays high with its data until cmdN_ready is high at a rising edge. A burst may leave on any link. Every cycle, each unmasked link with buffer room takes a descriptor from a distinct source, so with all links ready and unmasked and at least eight sources holding descriptors, eight commands leave per cycle. A masked link keeps this valid/ready rule for the commands that it still holds (see `Links out of service`_).
 
 Stalled links fill the crossbar, and the slices' contexts then run out of descriptor credits and hold their bursts (see `Descriptors`_). A held burst loses no cycle to the wait. Once the links take commands again, it reaches its cmd port no later than the later of two cycles: the one it would have reached with a credit at hand, and the one in which a burst held since long before reaches its port.
 
@@ -136,22 +136,24 @@ fts_top registers
 
 The registers sit at the word offsets below within the slave's address space, decoded from haddr[7:2]. haddr[31:8] are not decoded.
 
-======  ==========  ====  =====  ===========================================================
-Offset  Name        Type  Reset  Description
-======  ==========  ====  =====  ===========================================================
-0x00    CTRL        RW    0      bit 0 ENABLE: the slices pick while it is 1
-0x04    MAX0        RW    0x040  bits [9:0]: context 0 maximum in words
-0x08    MAX1        RW    0x040  bits [9:0]: context 1 maximum in words
-0x10    VOQ_SEL     RW    0      bits [12:0]: VOQ of the indirect access (see `Sizing`_)
-0x14    VOQ_DATA    RW    0      entry to write, or entry read by the last read command
-0x18    VOQ_CMD     WO    0      bits [1:0]: a write starts an indirect access (table below)
-0x1C    VOQ_STATUS  RO    0      bit 0 BUSY: an indirect access is in progress
-0x20    ENQ_COUNT   RO    0      enqueue reports accepted at the pins, wraps at 2^32
-0x24    CRD_COUNT   RO    0      credit grants accepted at the pins, wraps at 2^32
-0x28    CMD_COUNT   RO    0      burst commands accepted at the pins, wraps at 2^32
-======  ==========  ====  =====  ===========================================================
+======  ============  ====  =====  ==============================================================
+Offset  Name          Type  Reset  Description
+======  ============  ====  =====  ==============================================================
+0x00    CTRL          RW    0      bit 0 ENABLE: the slices pick while it is 1
+0x04    MAX0          RW    0x040  bits [9:0]: context 0 maximum in words
+0x08    MAX1          RW    0x040  bits [9:0]: context 1 maximum in words
+0x10    VOQ_SEL       RW    0      bits [12:0]: VOQ of the indirect access (see `Sizing`_)
+0x14    VOQ_DATA      RW    0      entry to write, or entry read by the last read command
+0x18    VOQ_CMD       WO    0      bits [1:0]: a write starts an indirect access (table below)
+0x1C    VOQ_STATUS    RO    0      bit 0 BUSY: an indirect access is in progress
+0x20    ENQ_COUNT     RO    0      enqueue reports accepted at the pins, wraps at 2^32
+0x24    CRD_COUNT     RO    0      credit grants accepted at the pins, wraps at 2^32
+0x28    CMD_COUNT     RO    0      burst commands accepted at the pins, wraps at 2^32
+0x2C    LINK_MASK     RW    0      bits [7:0]: link N is given no new command while bit N is 1
+0x30    LINK_DRAINED  RO    0      bits [7:0]: link N is masked and holds no command
+======  ============  ====  =====  ==============================================================
 
-Unused bits read as 0 and are ignored on write. VOQ_CMD reads as 0. Every register is reset by the fabric reset. The counters show pin transfers three cycles after they happen.
+Unused bits read as 0 and are ignored on write. VOQ_CMD reads as 0. Every register is reset by the fabric reset. The counters show pin transfers three cycles after they happen. LINK_MASK and LINK_DRAINED were added in release 1.2.
 
 Indirect VOQ access
 ~~~~~~~~~~~~~~~~~~~
@@ -165,11 +167,22 @@ VOQ_CMD[1:0]  Access   Effect
 3             disable  the enable bit of VOQ_SEL is cleared, the rest is kept
 ============  =======  ======================================================
 
-A write to VOQ_CMD sets BUSY in the cycle after its data phase. The access takes the VOQ's state macro slot like any update. Operations on that VOQ that were applied before it are seen by it, and those after it see its result. A read or enable completes once applied. A write or disable completes once applied and once every burst that its slice issued before it has been accepted at a command port. BUSY then clears, and for a read VOQ_DATA holds the entry. A disable therefore guarantees that no burst of that VOQ appears at a command port after BUSY is seen clear. Note that a write or disable stays busy for as long as the links hold that slice's earlier bursts.
+A write to VOQ_CMD sets BUSY in the cycle after its data phase. The access takes the VOQ's state macro slot like any update. Operations on that VOQ that were applied before it are seen by it, and those after it see its result. A read or enable completes once applied. A write or disable completes once applied and once every burst that its slice issued before it has been accepted at a command port. BUSY then clears, and for a read VOQ_DATA holds the entry. A disable therefore guarantees that no burst of that VOQ appears at a command port after BUSY is seen clear. Note that a write or disable stays busy for as long as the links hold that slice's earlier bursts, and that includes bursts waiting behind masked links or a link that is not ready. With every link masked, a write or disable completes only after a link is unmasked (see the integration chapter, section Links out of service).
 
 A disabled VOQ keeps its credit, backlog and open cell. When it is enabled again, its next burst starts at the kept residue.
 
 An indirect access to a VOQ number of 8 x SLICE_VOQS or above, or any indirect access after an MBIST run and before the next fabric reset, completes in the next cycle without reaching a slice, and a read returns 0.
+
+Links out of service
+~~~~~~~~~~~~~~~~~~~~
+
+Added in release 1.2. LINK_MASK takes fabric links out of service and LINK_DRAINED shows when a masked link has emptied. The procedure that uses them is given in the integration chapter, section Links out of service.
+
+LINK_MASK loads at the end of the write's data phase. Counting that data phase as cycle 0, the crossbar gives a masked link no new command from cycle 1 on, and a link whose bit was cleared can take commands again from cycle 1. Commands that link N took in cycle 0 or earlier still reach its buffer and leave on cmdN under the valid/ready rule. A read of LINK_MASK whose address phase is the write's data phase returns the new value, as for every RW register.
+
+Bit N of LINK_DRAINED is 1 while the crossbar applies the mask bit of link N and every command that link N took has been accepted at cmdN. A read that returns 1 in bit N guarantees that no command appears on cmdN until bit N of LINK_MASK is cleared, whenever the read is made. The bits are sampled in the read's address phase and returned in its data phase. Note that a read whose address phase is the LINK_MASK write's data phase sees the mask that the crossbar applies in cycle 0, which is the old one, so a link that the write masks reads 0 there, while LINK_MASK read in the same cycle already returns the new value.
+
+A write to LINK_DRAINED, as to any read-only register, gets ERROR and changes nothing (see `Transfers`_). The fabric reset clears LINK_MASK, and with it LINK_DRAINED, so every link is in service after a fabric reset.
 
 Transfers
 ~~~~~~~~~
@@ -253,6 +266,8 @@ two reports or grants to one VOQ from different ports   both applied, order free
 software access during traffic                          applied at its slot, as for any update
 disable during traffic                                  completes after the slice's earlier bursts are accepted; no later burst of the VOQ
 disable of a VOQ with an open cell                      residue is kept; the next burst after enable starts there
+write or disable with every link masked                 busy until a link is unmasked, see `Indirect VOQ access`_
+link masked during traffic                              see `Links out of service`_
 MBIST started with traffic running                      traffic stops, macro contents are lost, a fabric reset is needed
 fabric reset alone                                      see `Resets`_; the TAP keeps its state
 TAP reset alone                                         see `Resets`_; the fabric keeps running

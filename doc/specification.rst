@@ -110,6 +110,19 @@ The crossbar connects 16 sources (8 slices, 2 contexts) to 8 links. A burst may 
 
 Every valid/ready loop that crosses registers inside the block runs on credits, with a buffer as deep as the loop's round trip, so each source and each link can move one descriptor per cycle. A loop of k register stages needs k entries to sustain one transfer per cycle. The source loop (slice output register, source buffer, credit return) needs three, and the source buffers have four. The link loop (allocation, transport, link buffer, credit return) needs four plus one per repeater stage.
 
+Links out of service
+~~~~~~~~~~~~~~~~~~~~
+
+Added in release 1.2. Chip software can take a fabric link that still accepts commands out of service, for retraining or maintenance, and return it later without a fabric reset and without stranding a burst. The two registers, LINK_MASK and LINK_DRAINED, and the cycle from which a LINK_MASK write applies are given in the interface chapter, section Links out of service. The slice is not changed.
+
+The allocator treats a masked link as a link without buffer room, and nothing else in the ranking changes. The n-th link with a free credit is therefore counted over the unmasked links alone. A command leaves only through the link that it was granted to. Commands granted to a link before its mask applies still reach its buffer and leave when its ready is high, and masking does not move them to another link.
+
+LINK_DRAINED is formed at the allocator. Bit N is 1 when the allocator applies the mask bit of link N and that link's room count stands at the buffer depth, 4. The count is full only when every command granted to the link has been accepted at its pins and its credit has come back, the cycle after acceptance. Once the applied mask bit is set, no grant can lower the count, so a drained bit that has read 1 stays 1 until the mask bit is cleared. The bit is formed there, and not from the mask register itself, because a bit formed from the register would read 1 on the first poll after a mask write while a descriptor granted in the write's data phase was still on its way to the link.
+
+With k links unmasked and ready and at least k sources holding descriptors, k commands leave per cycle, so one masked link with every other link ready gives 7.0 commands per cycle. With every link masked no command is granted, and once the link buffers have emptied nothing leaves. The source buffers fill, the contexts run out of descriptor credits and hold their bursts as they do for stalled links, and nothing is lost. A masked link whose ready is low keeps the commands in its buffer, and its LINK_DRAINED bit stays 0, until ready rises. Meanwhile the other links carry every other burst. Masking cannot drain a link that has stopped accepting with commands in its buffer (its partner failed), because those commands can leave through no other link. Such a link still needs the fabric reset, which discards them, as in release 1.1.
+
+A VOQ write or disable waits for the earlier bursts of its slice as before (see `Software access and completion`_), so bursts held behind masked links keep it busy. Its completion with links masked is given in the interface chapter, section Indirect VOQ access.
+
 Registers, TAP and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

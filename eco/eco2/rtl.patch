@@ -1,6 +1,6 @@
 diff -ruN a/rtl/fts_ahb_regs.sv b/rtl/fts_ahb_regs.sv
 --- a/rtl/fts_ahb_regs.sv	2026-12-22 19:09:21.833117689 +0000
-+++ b/rtl/fts_ahb_regs.sv	2026-12-22 19:12:33.250128817 +0000
++++ b/rtl/fts_ahb_regs.sv	2026-12-22 19:38:16.971746682 +0000
 @@ -21,6 +21,10 @@
    input  logic [CRD_PORTS-1:0]   crd_event,
    input  logic [LINKS-1:0]       cmd_event,
@@ -29,7 +29,15 @@ diff -ruN a/rtl/fts_ahb_regs.sv b/rtl/fts_ahb_regs.sv
    logic [VOQ_W-1:0] voq_sel_next;
    logic [ENTRY_W-1:0] voq_data_next;
    logic [3:0][31:0] read_value;
-@@ -86,10 +93,10 @@
+@@ -78,6 +85,7 @@
+   logic [1:0] read_word;
+   logic response_ready;
+   logic response_error;
++  logic link_mask_read;
+ 
+   // address phase
+   assign start = hsel && transfer && hready;
+@@ -86,10 +94,10 @@
      mapped = 1'b0;
      read_only = 1'b0;
      case (haddr)
@@ -42,7 +50,7 @@ diff -ruN a/rtl/fts_ahb_regs.sv b/rtl/fts_ahb_regs.sv
          mapped = 1'b1;
          read_only = 1'b1;
        end
-@@ -133,6 +140,7 @@
+@@ -133,6 +141,7 @@
    assign max0_next = (write_phase && write_index == REG_MAX0) ? hwdata[MAX_W-1:0] : cfg_max0;
    assign max1_next = (write_phase && write_index == REG_MAX1) ? hwdata[MAX_W-1:0] : cfg_max1;
    assign voq_sel_next = (write_phase && write_index == REG_VOQ_SEL) ? hwdata[VOQ_W-1:0] : voq_sel;
@@ -50,18 +58,17 @@ diff -ruN a/rtl/fts_ahb_regs.sv b/rtl/fts_ahb_regs.sv
  
    // a software write to VOQ_DATA wins over a read result landing in the same cycle
    always_comb begin
-@@ -166,6 +174,11 @@
-         read_value[REG_ENQ_COUNT[1:0]] = enq_count;
+@@ -167,6 +176,10 @@
          read_value[REG_CRD_COUNT[1:0]] = crd_count;
          read_value[REG_CMD_COUNT[1:0]] = cmd_count;
-+        read_value[REG_LINK_MASK[1:0]] = 32'(link_mask_next);
-+      end
+       end
 +      // the drained bits as the allocator forms them in the address phase
 +      4'h3: begin
 +        read_value[REG_LINK_DRAINED[1:0]] = 32'(link_drained);
-       end
++      end
        default: read_value = '0;
      endcase
+   end
 @@ -185,6 +198,7 @@
        cfg_max1 <= MAX_RESET;
        voq_sel <= '0;
@@ -70,7 +77,14 @@ diff -ruN a/rtl/fts_ahb_regs.sv b/rtl/fts_ahb_regs.sv
        busy <= 1'b0;
        skip <= 1'b0;
        sw_request <= 1'b0;
-@@ -199,6 +213,7 @@
+@@ -193,12 +207,14 @@
+       write_index <= '0;
+       read_lane <= '0;
+       read_word <= '0;
++      link_mask_read <= 1'b0;
+     end else begin
+       cfg_enable <= enable_next;
+       cfg_max0 <= max0_next;
        cfg_max1 <= max1_next;
        voq_sel <= voq_sel_next;
        voq_data <= voq_data_next;
@@ -78,6 +92,26 @@ diff -ruN a/rtl/fts_ahb_regs.sv b/rtl/fts_ahb_regs.sv
        busy <= busy_next;
  
        // such a VOQ, or any VOQ once MBIST has run, completes at once without a slice
+@@ -213,6 +229,10 @@
+       // unmapped offsets read as 0 anyway, so the read is qualified without the address decode
+       read_lane <= (start && !hwrite && hsize == 3'b010) ? read_value : '0;
+       read_word <= haddr[3:2];
++
++      // LINK_MASK is read from the register itself in the data phase, which holds the value
++      // that the address phase saw as next, so its lane needs no registers of its own
++      link_mask_read <= start && !hwrite && hsize == 3'b010 && haddr == REG_LINK_MASK;
+     end
+   end
+ 
+@@ -233,7 +253,7 @@
+   assign sw_op = access_op;
+   assign sw_voq = voq_sel;
+   assign sw_wdata = voq_data;
+-  assign hrdata = read_lane[read_word];
++  assign hrdata = read_lane[read_word] | (link_mask_read ? 32'(link_mask) : '0);
+   assign hreadyout = response_ready && pin_enable;
+   assign hresp = response_error && pin_enable;
+ 
 diff -ruN a/rtl/fts_link_alloc.sv b/rtl/fts_link_alloc.sv
 --- a/rtl/fts_link_alloc.sv	2026-12-22 19:09:21.834073743 +0000
 +++ b/rtl/fts_link_alloc.sv	2026-12-22 19:12:33.249408105 +0000
