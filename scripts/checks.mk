@@ -1,15 +1,26 @@
 # project checks beside sign-off; inputs can be named on the command line (see scripts/sim/*.sh)
-.PHONY: xcheck mbist-sim scan-sim flat-timing targets
+.PHONY: xcheck mbist-sim scan-sim flat-timing targets check-top-chains
 
 # the top's build folder and sign-off folder, which a clock ECO replaces with its own
 TOP_DIR ?= build/fts_top
 TOP_SIGNOFF ?= build/signoff/fts_top
 export TOP_DIR TOP_SIGNOFF
 
-# on the clock ECO's top, the targets script holds the slices' clock pins to the ECO's arrival;
-# it is given on the script's command line and never taken from the environment, since an outer
-# make (make signoff) exports its own value, empty for release 1.0's top, to every make below it
-targets_slice_arrival = $(if $(filter $(ECO_BUILD),$(TOP_DIR)),$(ECO_SLICE_ARRIVAL))
+# release of the top in TOP_DIR: 1.1 and 1.2 are the ECOs of eco/eco.mk and eco/eco2.mk
+top_is = $(filter $(abspath $(1)),$(abspath $(TOP_DIR)))
+top_release = $(if $(call top_is,$(ECO2_BUILD)),1.2,$(if $(call top_is,$(ECO_BUILD)),1.1,1.0))
+
+# The targets script takes the slices' clock arrival of an ECO's top and the floors of flat
+# timing on its command line, never from the environment, since an outer make (make signoff)
+# exports its own values, empty for release 1.0's top, to every make below it.
+targets_slice_arrival = $(if $(filter 1.1 1.2,$(top_release)),$(ECO_SLICE_ARRIVAL))
+
+# flat setup at SS, and flat hold at FF inside a block and across a slice's boundary (ps)
+# Releases 1.0 and 1.1 keep release 1.0's flat figures (run r2), with +5 ps across a boundary.
+# Release 1.2 holds every path to the goals of its sign-off, +20 ps setup and +5 ps hold.
+targets_setup_floor = $(if $(filter 1.2,$(top_release)),20,15.4)
+targets_hold_floor = $(if $(filter 1.2,$(top_release)),5,1.7)
+targets_boundary_hold_floor = 5
 
 xcheck:
 	@bash scripts/sim/xcheck.sh
@@ -24,4 +35,17 @@ flat-timing:
 	@bash scripts/sim/flat_timing.sh
 
 targets:
-	@TARGETS_SLICE_ARRIVAL='$(targets_slice_arrival)' bash scripts/sim/targets.sh
+	@TARGETS_SLICE_ARRIVAL='$(targets_slice_arrival)' TARGETS_SETUP_FLOOR='$(targets_setup_floor)' \
+	  TARGETS_HOLD_FLOOR='$(targets_hold_floor)' TARGETS_BOUNDARY_HOLD_FLOOR='$(targets_boundary_hold_floor)' \
+	  bash scripts/sim/targets.sh
+
+# The top's chains traced on its final database in TOP_DIR, against the chain report there.
+# check-chains takes the stitched database of build/fts_top, which an ECO of the routed top
+# does not change, so it cannot see chains that the ECO broke.
+TOP_CHAINS_LOG = $(or $(CHECKS_DIR),build/checks)/chains_$(notdir $(TOP_DIR)).log
+
+check-top-chains:
+	@mkdir -p $(dir $(TOP_CHAINS_LOG))
+	@CHECK_DB=$(TOP_DIR)/final.odb CHAIN_REPORT=$(TOP_DIR)/scan_chains.txt SLICE_REPORT=build/fts_slice/scan_chains.txt \
+	  openroad -no_init -exit flow/check_chains.tcl > $(TOP_CHAINS_LOG) 2>&1; \
+	  status=$$?; tail -n 3 $(TOP_CHAINS_LOG); exit $$status

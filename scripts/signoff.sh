@@ -1,8 +1,9 @@
 #!/bin/bash
-# full rebuild to GDS, the top's clock ECO, and every check on them; each step runs even when an
-# earlier one failed
+# full rebuild to GDS, both ECOs of the top, and every check on the last; each step runs even
+# when an earlier one failed
 # A stopped run resumes: make redoes only the stages whose inputs changed, and a sign-off run
-# that passed is not repeated while its level's final files and the sources are unchanged.
+# that passed is not repeated while its level's final files, the database its ECO starts from
+# and the sources are unchanged.
 cd "$(dirname "$0")/.."
 logs=build/signoff/steps
 mkdir -p $logs
@@ -12,16 +13,20 @@ source scripts/steps.sh
 SLICE_SIGNOFF_CORES=3
 TOP_SIGNOFF_CORES=12
 
-# The top is released as the clock ECO of eco/eco.mk on its routed layout: sign-off, the
-# project's checks and the hand-off views take the ECO's build folder and signoff/fts_top_eco1.toml.
-TOP=build/fts_top_eco1
-TOP_CONFIG=fts_top_eco1
-RELEASE=build/release_eco1
+# The top is released as the functional ECO of eco/eco2.mk on release 1.1's top, itself the clock
+# ECO of eco/eco.mk. Sign-off, the project's checks and the hand-off views take the ECO's build
+# folder and signoff/fts_top_eco2.toml.
+TOP=build/fts_top_eco2
+TOP_CONFIG=fts_top_eco2
+RELEASE=build/release_eco2
 
-# digest of what a configuration's sign-off judges: its level's final files and every tracked
-# source but the records
+# digest of what a configuration's sign-off judges: its level's final files, the database an ECO
+# starts from, and every tracked source but the records
 inputs() {
-  { md5sum $2/final.odb $2/final.gds $2/final.v $2/final.spef build/fts_slice/final.odb
+  local start
+  start=$(python3 -c "import sys, tomllib; print(tomllib.load(open(sys.argv[1], 'rb')).get('frozen', {}).get('start', ''))" \
+    signoff/$1.toml)
+  { md5sum $2/final.odb $2/final.gds $2/final.v $2/final.spef build/fts_slice/final.odb $start
     git ls-files -z -- . ':!doc' ':!runs' ':!README.md' | xargs -0 md5sum; } 2>&1 | md5sum | cut -d' ' -f1
 }
 
@@ -42,8 +47,8 @@ signoff_level() {
 # slice layout and its views
 step slice_layout make -j 1 fts_slice-final
 
-# the top's layout and its clock ECO beside the slice's sign-off
-spawn top_layout bash -c "make -j 1 fts_top-final && make -j 1 eco1-release"
+# the top's layout and both ECOs beside the slice's sign-off
+spawn top_layout bash -c "make -j 1 fts_top-final && make -j 1 eco1-release && make -j 1 eco2-release"
 spawn slice_signoff signoff_level fts_slice build/fts_slice $SLICE_SIGNOFF_CORES
 collect top_layout slice_signoff
 
@@ -56,7 +61,7 @@ spawn project_checks bash -c "
   done
   echo '== chains'
   make -j 1 check-chains CHAIN_LEVEL=fts_slice || status=1
-  make -j 1 check-chains CHAIN_LEVEL=fts_top || status=1
+  make -j 1 check-top-chains TOP_DIR=$TOP || status=1
   echo '== floorplan'
   make -j 1 check-floorplan || status=1
   echo '== hand-off views, pin order and chain files'
