@@ -45,3 +45,61 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/1_synth.hash build/fts_top/fts_slice_blackb
 	@cp $(ECO2_BUILD)/orfs/reports/asap7/fts_top/base/synth_stat.txt $(ECO2_BUILD)/synth_stat.txt
 	@cp $(ECO2_BUILD)/orfs/results/asap7/fts_top/base/1_2_yosys.v $@
 	@grep -E "^ +[0-9]+ .* cells$$" $(ECO2_BUILD)/synth_stat.txt | tail -n 1
+
+# the ECO stage on release 1.1's routed top (eco/link_mask_eco.tcl), then the flow's finish stage
+# Goals of the stage, ps: setup at SS and hold at FF that the incremental global route must keep.
+ECO2_SETUP := 20
+ECO2_HOLD := 5
+ECO2_START := build/fts_top_eco1
+
+.PHONY: fts_top-eco2 eco2-release eco2-gate-check
+.PRECIOUS: $(ECO2_BUILD)/9_eco2.hash $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/final.hash
+fts_top-eco2: $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/scan_chains.txt
+
+eco2_stage = mkdir -p $(1) && QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(1) FLOW_DIR=flow \
+  PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(ECO2_START)/final.odb FLOW_SDC=$(SDC_fts_top) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' SLICE_DIR=build/fts_slice ECO_SPEF=$(ECO2_START)/final.spef \
+  ECO_CHAINS_IN=$(ECO2_START)/scan_chains.txt ECO_OUT=$(1) ECO_SETUP=$(ECO2_SETUP) ECO_HOLD=$(ECO2_HOLD) \
+  ECO_FAULT=$(2) NUM_CORES=$(BACKEND_CORES) openroad -no_init -threads $(BACKEND_CORES) -exit eco/link_mask_eco.tcl \
+  > $(1)/9_eco2.log 2>&1
+
+$(ECO2_BUILD)/9_eco2.hash: $(ECO2_START)/final.odb $(ECO2_START)/final.spef $(ECO2_START)/scan_chains.txt \
+    build/fts_slice/fts_slice_SS.lib build/fts_slice/fts_slice_FF.lib eco/link_mask_eco.tcl flow/load.tcl \
+    flow/fts_top/settings.tcl flow/fts_top/settings_backend.tcl $(SDC_fts_top) FORCE
+	$(call stamp,$(ECO2_SETUP) $(ECO2_HOLD))
+
+$(ECO2_BUILD)/9_eco2.odb: $(ECO2_BUILD)/9_eco2.hash
+	@echo "fts_top: link_mask_eco.tcl"
+	@$(call eco2_stage,$(ECO2_BUILD),) || { tail -n 30 $(ECO2_BUILD)/9_eco2.log; exit 1; }
+
+$(ECO2_BUILD)/scan_chains.txt $(ECO2_BUILD)/eco2_report.txt: $(ECO2_BUILD)/9_eco2.odb ;
+
+$(ECO2_BUILD)/final.hash: $(ECO2_BUILD)/9_eco2.odb $(VIEWS_fts_top) flow/finish.tcl $(SDC_fts_top) $(MACRO_GDS_fts_top) FORCE
+	$(call stamp,)
+
+$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/final.hash
+	@echo "fts_top: finish.tcl on the ECO"
+	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO2_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(ECO2_BUILD)/9_eco2.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+	  SLICE_DIR=build/fts_slice MACRO_GDS='$(MACRO_GDS_fts_top)' \
+	  openroad -no_init -threads $(BACKEND_CORES) -exit flow/finish.tcl > $(ECO2_BUILD)/final.log 2>&1 \
+	  || { tail -n 30 $(ECO2_BUILD)/final.log; exit 1; }
+
+$(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v $(ECO2_BUILD)/final.spef: $(ECO2_BUILD)/final.odb ;
+
+# both levels of the release side by side, as the hand-off views take them, with the netlist
+# of the patched RTL that equivalence takes
+ECO2_RELEASE := build/release_eco2
+eco2-release: fts_top-eco2 eco2-synth
+	@mkdir -p $(ECO2_RELEASE)
+	@ln -sfn ../fts_slice $(ECO2_RELEASE)/fts_slice
+	@ln -sfn ../$(notdir $(ECO2_BUILD)) $(ECO2_RELEASE)/fts_top
+
+# the clock-gate check of the stage, seen to fail: a clock gate put ahead of the chosen leaf
+# in a scratch run must stop the stage with its message
+eco2-gate-check: $(ECO2_START)/final.odb
+	@rm -rf build/fts_top_eco2_gated
+	@if $(call eco2_stage,build/fts_top_eco2_gated,gated_leaf); then \
+	  echo "the stage passed with a gated leaf"; exit 1; fi
+	@grep -m 1 "gated:" build/fts_top_eco2_gated/9_eco2.log || { echo "the stage failed, but not at the gate check"; \
+	  tail -n 20 build/fts_top_eco2_gated/9_eco2.log; exit 1; }
