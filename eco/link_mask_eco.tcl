@@ -133,7 +133,7 @@ proc net_value {net depth} {
     return [dict get $::memo $net]
   }
   set driver [driver_of $net]
-  if {$driver eq "" || $depth > 10} {
+  if {$driver eq "" || $depth > 40} {
     return -code error outside
   }
   set inst [$driver getInst]
@@ -325,7 +325,7 @@ set second [register u_reset.second]
 set cut [list [pin_net $top_reset QN] [pin_net $second QN] [port_net test_mode] [port_net fabric_rst_n]]
 set wanted [wanted_table 4 {!$c(0) && ($c(2) ? $c(3) : !$c(1))}]
 set pin_reset {}
-foreach net [forward_nets [list [pin_net $second QN]] 4] {
+foreach net [forward_nets [list [pin_net $second QN]] 8] {
   if {![catch {truth_table $net $cut} table]} {
     if {$table eq $wanted} {
       lappend pin_reset [list $net 1]
@@ -351,7 +351,7 @@ for {set link 0} {$link < $links} {incr link} {
   set cut [list [pin_net $room($link,0) QN] [pin_net $room($link,1) QN] [pin_net $room($link,2) QN] [pin_net $lane($link) QN]]
   set wanted [wanted_table 4 {!$c(0) || !$c(1) || !$c(2) || !$c(3)}]
   set matches [dict create]
-  foreach net [forward_nets [lrange $cut 0 0] 4] {
+  foreach net [forward_nets [lrange $cut 0 0] 6] {
     if {![catch {truth_table $net $cut} table]} {
       if {$table eq $wanted} {
         dict set matches $net 1
@@ -433,8 +433,9 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -start_incremental
 
 # new cells and nets
-# Logic is built at RVT and x1 or x2 drive, the mask applied to the free signal at SLVT, since
-# that signal lies on the allocator's ranking path; the flops are the top's scan flops.
+# Logic is built at RVT and x1 or x2 drive. The gates on the allocator's paths, at the free
+# signals and the room counts, are SLVT, since those paths set the top's setup slack. The flops
+# are the top's scan flops.
 set flop_master [[$write_phase getMaster] getName]
 set added [dict create]
 set new_cells {}
@@ -504,12 +505,19 @@ proc flop {name} {
 }
 
 # an existing pin moved onto a new net that a new gate drives from the pin's old net
+# A gate spliced ahead of a pin stands next to that pin's cell.
+set patched_flops {}
+set anchors [dict create]
 proc splice {iterm master name inputs} {
+  if {[is_register [[[$iterm getInst] getMaster] getName]]} {
+    lappend ::patched_flops [$iterm getInst]
+  }
   set old [$iterm getNet]
   touch $old
   $iterm disconnect
   set net [gate $master $name [string map [list OLD $old] $inputs]]
   $iterm connect $net
+  dict set ::anchors [lindex $::new_cells end] [inst_point [$iterm getInst]]
   return $net
 }
 
@@ -589,6 +597,7 @@ for {set link 0} {$link < $links} {incr link} {
     } else {
       set masked [gate OR2x2_ASAP7_75t_SL free_${link}_$count [list A $net B $mask($link)]]
     }
+    dict set anchors [lindex $new_cells end] [inst_point [[driver_of $net] getInst]]
     foreach iterm $loads {
       $iterm connect $masked
     }
@@ -614,7 +623,7 @@ for {set link 0} {$link < $links} {incr link} {
   set sum(2) [gate XNOR2x1_ASAP7_75t_R room_sum2_$link [list A $r2 \
     B [gate NOR2x1_ASAP7_75t_R room_carry1_$link [list A $r1 B $carry_n]]]]
   for {set bit 0} {$bit < 3} {incr bit} {
-    splice [$room($link,$bit) findITerm D] AO22x1_ASAP7_75t_R room_d_${link}_$bit \
+    splice [$room($link,$bit) findITerm D] AO22x1_ASAP7_75t_SL room_d_${link}_$bit \
       [list A1 $held A2 $sum($bit) B1 $counted B2 OLD]
   }
 }
@@ -775,9 +784,19 @@ proc net_points {net self} {
   return $points
 }
 
-# cells go in turn, the one with the most placed neighbours first, each at the mean of its
-# nets' centres
-set unplaced $new_cells
+# Gates on the allocator's and the registers' own paths go first, beside the cell that they
+# follow or feed. The others go in turn, the one with the most placed neighbours first, each at
+# the mean of its nets' centres.
+dict for {inst point} $anchors {
+  lassign $point x y
+  place_at $inst [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+}
+set unplaced {}
+foreach inst $new_cells {
+  if {![dict exists $anchors $inst]} {
+    lappend unplaced $inst
+  }
+}
 while {[llength $unplaced] > 0} {
   set best ""
   set best_count -1
@@ -943,6 +962,7 @@ proc own_flop {name} {
 }
 
 set inserted [dict create]
+set scan_next [dict create]
 foreach flop $new_flops {
   set here [inst_point $flop]
   set best ""
@@ -970,6 +990,7 @@ foreach flop $new_flops {
     error "no place in a top segment for [$flop getName]"
   }
   lassign $best chain index first after
+  dict set scan_next $flop $after
   set scan_in [$after findITerm SI]
   set net [$scan_in getNet]
   touch $net
@@ -1043,7 +1064,18 @@ foreach flop $new_flops {
   set here [inst_point $flop]
   set best ""
   set best_distance 1e18
+
+  # the leaf of the flop that follows in the chain, if it has room, keeps the shift path
+  # between them on one leaf
+  set next_leaf [pin_net [dict get $scan_next $flop] CLK]
+  if {[leaf_sinks $next_leaf] < $clock_cluster_size + 2 && [leaf_slew $next_leaf] < $slew_room} {
+    set best $next_leaf
+    set best_distance [distance $here [inst_point [dict get $scan_next $flop]]]
+  }
   dict for {net sinks} $leaves {
+    if {$best eq $next_leaf} {
+      break
+    }
     set distance 1e18
     foreach sink $sinks {
       set distance [expr {min($distance, [distance $here [inst_point $sink]])}]
@@ -1127,19 +1159,167 @@ proc new_endpoint_slacks {} {
     set setup [expr {min($setup, [get_property $pin slack_max])}]
     set hold [expr {min($hold, [get_property $pin slack_min])}]
   }
-  foreach inst [list $::write_phase $::response_ready $::response_error] {
+  foreach inst $::patched_flops {
     set pin [get_pins "[plain [$inst getName]]/D"]
     set setup [expr {min($setup, [get_property $pin slack_max])}]
     set hold [expr {min($hold, [get_property $pin slack_min])}]
   }
   return [list $setup $hold]
 }
-lassign [new_endpoint_slacks] setup_new hold_new
-say [format "new logic at global route: setup %.1f ps, hold %.1f ps at the changed registers" $setup_new $hold_new]
+# hold and setup on the paths through the change
+# Hold misses are mended where a path enters the new logic: delay buffers go in at its first
+# pin on a new net or cell, so that only the new branch slows down and setup elsewhere keeps.
+# Setup misses on paths through new cells take SLVT swaps of those paths' cells, which keep
+# every footprint and wire.
+set setup_goal_ps $::env(ECO_SETUP)
+set hold_goal_ps $::env(ECO_HOLD)
+set setup_goal [expr {$setup_goal_ps * 1e-12}]
+set hold_goal [expr {$hold_goal_ps * 1e-12}]
+set new_net_set [dict create]
+foreach net $new_nets {
+  dict set new_net_set $net 1
+}
+proc is_new_inst {inst} {
+  return [expr {[lsearch -exact $::new_cells $inst] >= 0}]
+}
+proc entry_pin {path} {
+  set pins [[$path path] pins]
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {[is_new_inst [$iterm getInst]] || [dict exists $::new_net_set [$iterm getNet]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc through_change {path} {
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne "" && ([is_new_inst [$iterm getInst]] || [dict exists $::new_net_set [$iterm getNet]])} {
+      return 1
+    }
+  }
+  return 0
+}
+proc refresh_parasitics {} {
+  estimate_parasitics -global_routing
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
 
-# the detailed route is started only on a clean global route that keeps timing
-set setup_goal [expr {$::env(ECO_SETUP) * 1e-12}]
-set hold_goal [expr {$::env(ECO_HOLD) * 1e-12}]
+set delay_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  set entries [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack \
+      -slack_max [expr {$hold_goal_ps + 3}]] {
+    set entry [entry_pin $end]
+    set slack [get_property $end slack]
+    if {$entry eq ""} {
+      continue
+    }
+    set need [expr {int(ceil(($hold_goal_ps + 3 - $slack) / 10.0))}]
+    if {![dict exists $entries $entry] || [dict get $entries $entry] < $need} {
+      dict set entries $entry [expr {min($need, 4)}]
+    }
+  }
+  if {[dict size $entries] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {iterm count} $entries {
+    set net [$iterm getNet]
+    touch $net
+    $iterm disconnect
+    set here [inst_point [$iterm getInst]]
+    for {set step 0} {$step < $count} {incr step} {
+      set net [gate BUFx2_ASAP7_75t_R hold_[incr delay_cells] [list A $net]]
+      dict set new_net_set $net 1
+      lassign $here x y
+      place_at [lindex $new_cells end] [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    }
+    $iterm connect $net
+  }
+  foreach net [dict keys $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  refresh_parasitics
+  say "hold round [expr {$round + 1}]: [dict size $entries] entries, $delay_cells delay buffers in all, worst hold [ps [worst min]] ps"
+}
+
+proc setup_swaps {label} {
+  set swaps 0
+  while {[worst max] < $::setup_goal} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![through_change $path]} {
+      say [format "%s: setup %.1f ps at %s, on a path that the change does not touch" $label $slack $endpoint]
+      break
+    }
+    set best ""
+    foreach pin [lrange [[$path path] pins] 1 end] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      set master [get_property [$pin instance] ref_name]
+      if {[is_register $master] || ![regexp {_ASAP7_75t_(L|R)$} $master all was]} {
+        continue
+      }
+      set hold [worst min]
+      flavour_swap $name SL
+      set now [get_property [get_pins $endpoint] slack_max]
+      if {$now > $slack + 0.1 && [worst min] >= min($hold, $::hold_goal)} {
+        set best [list $name $was $now]
+        set slack $now
+      }
+      flavour_swap $name $was
+    }
+    if {$best eq ""} {
+      say [format "%s: setup %.1f ps at %s, no cell on the path lifts it" $label $slack $endpoint]
+      break
+    }
+    lassign $best name was now
+    flavour_swap $name SL
+    incr swaps
+    lappend ::swapped [list $name $was]
+    say [format "%s: %s %s to SL, path to %s %.1f ps" $label $name $was $endpoint $now]
+  }
+  return $swaps
+}
+proc flavour_swap {name flavour} {
+  set inst [get_cells $name]
+  regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] all stem
+  replace_cell $inst [lindex [get_lib_cells */$stem$flavour] 0]
+}
+set swapped {}
+setup_swaps "global route"
+
+set setup_after [worst max]
+set hold_after [worst min]
+lassign [new_endpoint_slacks] setup_new hold_new
+say [format "after the fixes: worst setup %.1f ps, worst hold %.1f ps; at the changed registers setup %.1f ps, hold %.1f ps" \
+  [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] $setup_new $hold_new]
+tee -quiet -file $out/eco2_global_route_paths.txt {report_checks -path_delay max -group_path_count 8 -format end}
+tee -quiet -append -file $out/eco2_global_route_paths.txt {report_checks -path_delay min -group_path_count 8 -format end}
+tee -quiet -append -file $out/eco2_global_route_paths.txt {report_checks -path_delay max -fields {slew capacitance}}
+tee -quiet -append -file $out/eco2_global_route_paths.txt {report_checks -path_delay min -fields {slew capacitance}}
+
+# the detailed route is started only on a global route that keeps timing
 if {$setup_after < min($setup_goal, $setup_before) || $hold_after < min($hold_goal, $hold_before)} {
   write_db $out/9_eco2_grt_failed.odb
   error "timing on the incremental global route misses: setup [ps $setup_after] ps, hold [ps $hold_after] ps"
@@ -1164,51 +1344,7 @@ foreach corner $corners {
 }
 say "routed: worst setup [ps [worst max]] ps, worst hold [ps [worst min]] ps"
 
-# cells that the change touches: the new ones and every cell on a changed net
-set touched [dict create]
-foreach net [concat [dict keys $changed_nets] $new_nets] {
-  foreach iterm [$net getITerms] {
-    dict set touched [plain [[$iterm getInst] getName]] 1
-  }
-}
-proc flavour_swap {name flavour} {
-  set inst [get_cells $name]
-  regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] all stem
-  replace_cell $inst [lindex [get_lib_cells */$stem$flavour] 0]
-}
-set swaps 0
-while {[worst max] < $setup_goal} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  set best ""
-  foreach pin [lrange [[$path path] pins] 1 end] {
-    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
-      continue
-    }
-    set name [get_full_name [$pin instance]]
-    set master [get_property [$pin instance] ref_name]
-    if {![dict exists $touched $name] || [is_register $master] || ![regexp {_ASAP7_75t_(L|R)$} $master all was]} {
-      continue
-    }
-    set hold [worst min]
-    flavour_swap $name SL
-    set now [get_property [get_pins $endpoint] slack_max]
-    if {$now > $slack + 0.1 && [worst min] >= min($hold, $hold_goal)} {
-      set best [list $name $was $now]
-      set slack $now
-    }
-    flavour_swap $name $was
-  }
-  if {$best eq ""} {
-    say "setup [ps [worst max]] ps at $endpoint: no cell that the change touches lifts it"
-    break
-  }
-  lassign $best name was now
-  flavour_swap $name SL
-  incr swaps
-  say [format "swap: %s %s to SL, path to %s %.1f ps" $name $was $endpoint $now]
-}
+set swaps [setup_swaps routed]
 say "after $swaps swaps: worst setup [ps [worst max]] ps, worst hold [ps [worst min]] ps"
 
 # cells added, by type
