@@ -64,7 +64,7 @@ eco2_stage = mkdir -p $(1) && QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(1
   > $(1)/9_eco2.log 2>&1
 
 $(ECO2_BUILD)/9_eco2.hash: $(ECO2_START)/final.odb $(ECO2_START)/final.spef $(ECO2_START)/scan_chains.txt \
-    build/fts_slice/fts_slice_SS.lib build/fts_slice/fts_slice_FF.lib eco/link_mask_eco.tcl flow/load.tcl \
+    build/fts_slice/fts_slice_SS.lib build/fts_slice/fts_slice_FF.lib eco/link_mask_eco.tcl eco/spef_without.py flow/load.tcl \
     flow/fts_top/settings.tcl flow/fts_top/settings_backend.tcl $(SDC_fts_top) FORCE
 	$(call stamp,$(ECO2_SETUP) $(ECO2_HOLD))
 
