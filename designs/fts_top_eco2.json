@@ -75,23 +75,14 @@
       "+test=workload",
       "+test=sources",
       "+test=low_voqs",
-      "+test=latency",
-      "+test=sequence",
-      "+test=disable",
-      "+test=fabric_reset",
-      "+test=tap",
-      "+test=registers",
-      "+test=saturation",
-      "+test=mbist",
-      "+test=mbist_fault +mbist_fault=21",
-      "+test=link_mask",
-      "+test=drained_poll",
-      "+test=masked_not_ready",
-      "+test=masked_disable",
-      "+test=all_masked",
-      "+test=masked_reset",
-      "+test=drained_write",
-      "+test=workload_masked"
+      "+test=sequence,registers",
+      "+test=mbist,drained_write",
+      "+test=tap,link_mask",
+      "+test=disable,masked_disable",
+      "+test=fabric_reset,masked_reset",
+      "+test=latency,saturation,drained_poll,masked_not_ready",
+      "+test=all_masked,workload_masked",
+      "+test=mbist_fault +mbist_fault=21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,10 +16,107 @@ diff -ruN a/model/fts_ref_pkg.sv b/model/fts_ref_pkg.sv
    function automatic string entry_text(entry_t entry);
      return $sformatf("credit %0d backlog %0d residue %0d enable %0d overflow %0d",
                       entry.credit, entry.backlog, entry.residue, entry.enable, entry.overflow);
+diff -ruN a/tb/fts_top_ahb.sv b/tb/fts_top_ahb.sv
+--- a/tb/fts_top_ahb.sv	2026-12-22 20:33:59.089129407 +0000
++++ b/tb/fts_top_ahb.sv	2026-12-23 04:19:32.640382117 +0000
+@@ -59,8 +59,13 @@
+   logic check_reset;
+   int completed_okay;
+   int completed_error;
++  logic resting;
+ 
+-  initial begin
++  initial
++    start();
++
++  function automatic void start();
++    resting = 1'b0;
+     pending.delete();
+     address_phase = '0;
+     data_phase = '0;
+@@ -95,7 +100,7 @@
+     hburst = 3'b000;
+     hprot = 4'b0011;
+     hwdata = '0;
+-  end
++  endfunction
+ 
+   assign hready = hreadyout && !hold_ready_low;
+ 
+@@ -120,7 +125,7 @@
+   endfunction
+ 
+   // bus engine, sampled just before each rising edge
+-  always @(posedge strobe) begin
++  always @(posedge strobe) if (!resting) begin
+     cycle++;
+     if (!fabric_rst_n) begin
+       if (check_reset && (hreadyout || hresp))
+diff -ruN a/tb/fts_top_tap.sv b/tb/fts_top_tap.sv
+--- a/tb/fts_top_tap.sv	2026-12-22 20:33:59.089175674 +0000
++++ b/tb/fts_top_tap.sv	2026-12-23 04:19:32.638987784 +0000
+@@ -15,23 +15,48 @@
+   logic sample;
+   int edges;
+ 
++  // tck stops after a falling edge while hold is set
++  logic hold;
++  logic parked;
++
+   initial begin
++    hold = 1'b0;
++    parked = 1'b0;
++    start();
++    forever begin
++      #3.217;
++      while (!hold) begin
++        #9.999 sample = 1'b1;
++        #0.001 tck = 1'b1;
++        #10.0;
++        tck = 1'b0;
++        sample = 1'b0;
++      end
++      parked = 1'b1;
++      wait (!hold);
++      parked = 1'b0;
++    end
++  end
++
++  function automatic void start();
+     tck = 1'b0;
+     tms = 1'b1;
+     tdi = 1'b0;
+     trst_n = 1'b1;
+     sample = 1'b0;
+     edges = 0;
++  endfunction
+ 
+-    #3.217;
+-    forever begin
+-      #9.999 sample = 1'b1;
+-      #0.001 tck = 1'b1;
+-      #10.0;
+-      tck = 1'b0;
+-      sample = 1'b0;
+-    end
+-  end
++  task automatic pause();
++    hold = 1'b1;
++    wait (parked);
++  endtask
++
++  // pins as at time 0, and tck from its first period again
++  function automatic void resume();
++    start();
++    hold = 1'b0;
++  endfunction
+ 
+   always @(posedge tck)
+     edges++;
 diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
 --- a/tb/fts_top_tb.sv	2026-12-22 20:33:59.089216989 +0000
-+++ b/tb/fts_top_tb.sv	2026-12-23 00:31:54.732605045 +0000
-@@ -21,6 +21,11 @@
++++ b/tb/fts_top_tb.sv	2026-12-23 04:39:09.825473528 +0000
+@@ -21,6 +21,13 @@
    localparam logic [31:0] REG_ENQ_COUNT = 32'h20;
    localparam logic [31:0] REG_CRD_COUNT = 32'h24;
    localparam logic [31:0] REG_CMD_COUNT = 32'h28;
@@ -28,10 +125,36 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
 +
 +  // room count of each link's buffer
 +  localparam int LINK_DEPTH = 4;
++
++  localparam real WATCHDOG_NS = 400000.0 * 1.111 + 200000.0;
  
    // link behaviour
    localparam int LINK_STALL = 0;
-@@ -132,6 +137,15 @@
+@@ -33,14 +40,23 @@
+   } transfer_t;
+ 
+   // run options
++  string tests [$];
+   string test_name;
+   real period_ns;
+   real high_ns;
+   real low_ns;
+   int unsigned seed;
++  logic seeded;
+   int fault_index;
+   logic fault_planted;
+ 
++  // between the tests of a list
++  logic resting;
++  logic scan_hold;
++  logic scan_parked;
++  real deadline;
++  int total_cycles;
++
+   // clocks and resets
+   logic fabric_clk;
+   logic strobe;
+@@ -132,6 +148,15 @@
    int max_words [CONTEXTS];
    logic scheduler_enabled;
  
@@ -47,7 +170,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
    // model
    entry_t model [VOQS];
    logic may_send [VOQS];
-@@ -390,6 +404,15 @@
+@@ -390,6 +415,15 @@
      max_words[0] = 64;
      max_words[1] = 64;
      scheduler_enabled = 1'b0;
@@ -63,7 +186,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
    endfunction
  
    function automatic void report_accepted(int voq, int bytes);
-@@ -534,6 +557,9 @@
+@@ -534,6 +568,9 @@
      visible[int'(burst.voq)]--;
      cmd_count++;
      link_count[link]++;
@@ -73,7 +196,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
      if (window_open)
        source_window[int'(burst.source)]++;
      slice_count[slice]++;
-@@ -694,6 +720,12 @@
+@@ -694,6 +731,12 @@
      int accepted;
      accepted = 0;
      for (int link = 0; link < LINKS; link++) begin
@@ -86,7 +209,16 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
        if (shown[link]) begin
          if (!cmd_valid[link]) begin
            fail($sformatf("cmd%0d_valid fell before its command was accepted", link));
-@@ -847,6 +879,62 @@
+@@ -769,7 +812,7 @@
+     end
+   endfunction
+ 
+-  always @(posedge strobe) begin
++  always @(posedge strobe) if (!resting) begin
+     int accepted;
+     cycle++;
+     if (!fabric_rst_n) begin
+@@ -847,6 +890,62 @@
        max_words[1] = int'(data[MAX_W-1:0]);
      if (offset[7:0] == REG_CTRL[7:0])
        scheduler_enabled = data[0];
@@ -149,7 +281,17 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
    endtask
  
    task automatic reg_read(input logic [31:0] offset, output logic [31:0] data);
-@@ -1133,7 +1221,7 @@
+@@ -897,9 +996,6 @@
+     access_t request;
+     int polls;
+     int voq;
+-    access_issued = 0;
+-    access_completed = 0;
+-    access_rdata = '0;
+     forever begin
+       while (access_queue.size() == 0)
+         @(posedge fabric_clk);
+@@ -1133,7 +1229,7 @@
        voq_enable(feed_list[index]);
    endtask
  
@@ -158,7 +300,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
      int updates;
      repeat (warm)
        @(posedge fabric_clk);
-@@ -1150,7 +1238,7 @@
+@@ -1150,7 +1246,7 @@
      window_open = 1'b0;
      rate = real'(window_commands) / real'(window_cycles);
      window_updates = real'(enq_count + crd_count - updates) / real'(window_cycles);
@@ -167,7 +309,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
        $display("%0.3f reports and grants per cycle in the window, lowest credit %0d and backlog %0d of a listed VOQ",
                 window_updates, window_credit, window_backlog);
        check(window_credit >= 16 && window_backlog >= 256, "bench: the feed let VOQs run low, so the rate proves nothing");
-@@ -1162,7 +1250,7 @@
+@@ -1162,7 +1258,7 @@
  
    // a sustained run over feed_list, giving the rate in a window after warm-up
    task automatic sustained(input int max0, input int max1, input int warm, input int cycles, output real rate,
@@ -176,7 +318,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
      reg_write(REG_MAX0, 32'(max0));
      reg_write(REG_MAX1, 32'(max1));
      links_all(LINK_READY, 100);
-@@ -1170,7 +1258,7 @@
+@@ -1170,7 +1266,7 @@
      if (enable)
        enable_list();
      reg_write(REG_CTRL, 32'h1);
@@ -185,7 +327,17 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
      feed_stop();
      wait_quiet(20000);
    endtask
-@@ -2310,24 +2398,24 @@
+@@ -1234,9 +1330,6 @@
+   int tap_completed;
+ 
+   initial begin : tap_agent
+-    tap_issued = 0;
+-    tap_completed = 0;
+-    tap_result = '0;
+     forever begin
+       while (tap_completed == tap_issued)
+         @(posedge fabric_clk);
+@@ -2310,24 +2403,24 @@
      int id [4];
      int polls;
      logic [31:0] values [3];
@@ -220,7 +372,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
          ahb.transfer(1'b1, writable[index] | 32'hC0DE_1100, values[value], data, error);
          check(!error, "write to a mapped register got ERROR");
          reg_expect(writable[index], values[value] & masks[index], $sformatf("offset 0x%02h", writable[index]));
-@@ -2337,17 +2425,19 @@
+@@ -2337,17 +2430,19 @@
      reg_write(REG_MAX1, 32'h40);
      reg_write(REG_VOQ_SEL, 32'h0);
      reg_write(REG_VOQ_DATA, 32'h1234_5678);
@@ -242,7 +394,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
      expect_error(1'b1, 1'b1, REG_CTRL, 3'b000, 32'h1, "byte write");
      expect_error(1'b1, 1'b1, REG_MAX0, 3'b001, 32'h2, "halfword write");
      expect_error(1'b1, 1'b0, REG_MAX1, 3'b001, '0, "halfword read");
-@@ -2371,6 +2461,8 @@
+@@ -2371,6 +2466,8 @@
      reg_expect(REG_VOQ_SEL, 32'h0, "VOQ_SEL after errors");
      reg_expect(REG_VOQ_DATA, 32'h1234_5678, "VOQ_DATA after errors");
      reg_expect(REG_VOQ_STATUS, 32'h0, "VOQ_STATUS after ignored VOQ_CMD transfers");
@@ -251,7 +403,7 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
      voq_check(0);
  
      // a write then a read of one register, back to back
-@@ -2667,6 +2759,572 @@
+@@ -2667,16 +2764,584 @@
      check(last_stopped >= 0 && first_done == last_stopped + 1, "bench: the stops did not straddle the end of the run");
    endtask
  
@@ -823,11 +975,134 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
 +
    // main
  
-   initial begin
-@@ -2759,6 +3417,14 @@
+-  initial begin
++  // every bench variable, the bus and TAP drivers and the watchdog as at time 0
++  function automatic void start_state();
+     errors = 0;
+     cycle = 0;
+     random_state = 32'h2545_F491;
++    if (seeded)
++      random_state ^= 32'(seed) * 32'h9E37_79B9;
+     edges_since_release = 0;
+     edges_in_reset = 0;
+     release_cycle = 0;
+-    fault_index = 0;
+     reset_checks = 1'b0;
+     fabric_rst_n = 1'b1;
+     quiet_expected = 1'b0;
+@@ -2684,6 +3349,9 @@
+     window_open = 1'b0;
+     window_cycles = 0;
+     window_commands = 0;
++    window_credit = 0;
++    window_backlog = 0;
++    window_updates = 0.0;
+     order_on = 1'b0;
+     held_link = -1;
+     held_slice = -1;
+@@ -2694,11 +3362,13 @@
+     feed_heavy = 1'b0;
+     noise_on = 1'b0;
+     noise_pointer = 0;
++    feed_list.delete();
+     feed_credit_cap = 0;
+     feed_backlog_cap = 0;
+     feed_pointer_enq = 0;
+     feed_pointer_crd = 0;
+     input_gap_percent = 0;
++    list_length = 16;
+     tap_instruction = IR_IDCODE;
+     scan_in = '0;
+     scan_en = 1'b0;
+@@ -2713,6 +3383,7 @@
+       enq_seen_ready[port] = 1'b0;
+       enq_first_ready[port] = 0;
+       enq_accept_cycle[port] = 0;
++      enq_queue[port].delete();
+     end
+     for (int port = 0; port < CRD_PORTS; port++) begin
+       crd_valid[port] = 1'b0;
+@@ -2724,10 +3395,14 @@
+       crd_seen_ready[port] = 1'b0;
+       crd_first_ready[port] = 0;
+       crd_accept_cycle[port] = 0;
++      crd_queue[port].delete();
+     end
++
++    // A test of a list starts on a falling edge, where the pin drivers copy cmd_ready_next,
++    // so it starts low like the pin. The first rising edge sets it before it is copied again.
+     for (int link = 0; link < LINKS; link++) begin
+       cmd_ready[link] = 1'b0;
+-      cmd_ready_next[link] = 1'b1;
++      cmd_ready_next[link] = 1'b0;
+       link_mode[link] = LINK_READY;
+       link_percent[link] = 100;
+     end
+@@ -2736,18 +3411,50 @@
+       queued_cells[voq] = 0;
+       queued_words[voq] = 0;
+     end
++    used_list.delete();
++    for (int source = 0; source < SLICES * CONTEXTS; source++)
++      source_window[source] = 0;
++    for (int slice = 0; slice < SLICES; slice++) begin
++      for (int slot = 0; slot < SEQ_MOD; slot++)
++        slot_seen[slice][slot] = 0;
++      order_voq[slice].delete();
++      order_cycle[slice].delete();
++    end
+     clear_model();
+ 
+-    test_name = "workload";
+-    void'($value$plusargs("test=%s", test_name));
+-    seed = 1;
+-    if ($value$plusargs("seed=%d", seed))
+-      random_state ^= 32'(seed) * 32'h9E37_79B9;
+-    fault_planted = $value$plusargs("mbist_fault=%d", fault_index);
+-    $display("test %s, fabric_clk period %0.3f ns", test_name, period_ns);
++    // agents
++    access_queue.delete();
++    access_issued = 0;
++    access_completed = 0;
++    access_rdata = '0;
++    tap_request_instruction = 1'b0;
++    tap_request_length = 0;
++    tap_request_data = '0;
++    tap_result = '0;
++    tap_issued = 0;
++    tap_completed = 0;
++    ahb.start();
++    tap.resume();
+ 
+-    power_on();
+-    case (test_name)
++    scan_state = 32'h6A09_E667;
++    scan_hold = 1'b0;
++    resting = 1'b0;
++    deadline = $realtime + WATCHDOG_NS;
++  endfunction
++
++  // Bench sampling and tck stop, and the next test starts on a falling edge of fabric_clk. fabric_clk
++  // keeps running, so that the DUT sees no change of clock, and tck starts again from its first period.
++  task automatic rest();
++    resting = 1'b1;
++    ahb.resting = 1'b1;
++    scan_hold = 1'b1;
++    tap.pause();
++    wait (scan_parked);
++    @(negedge fabric_clk);
++  endtask
++
++  task automatic run_test(input string name);
++    case (name)
+       "workload": test_workload();
+       "sources": test_sources();
+       "low_voqs": test_low_voqs();
+@@ -2759,21 +3466,74 @@
        "registers": test_registers();
        "saturation": test_saturation();
        "mbist", "mbist_fault": test_mbist();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "link_mask": test_link_mask();
 +      "drained_poll": test_drained_poll();
 +      "masked_not_ready": test_masked_not_ready();
@@ -836,6 +1111,105 @@ diff -ruN a/tb/fts_top_tb.sv b/tb/fts_top_tb.sv
 +      "masked_reset": test_masked_reset();
 +      "drained_write": test_drained_write();
 +      "workload_masked": test_workload_masked();
-       default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  // +test=NAME or a list, +test=link_mask,drained_poll
++  function automatic void split_tests(input string list);
++    int first;
++    first = 0;
++    for (int index = 0; index <= list.len(); index++) begin
++      if (index == list.len() || list[index] == ",") begin
++        tests.push_back(list.substr(first, index - 1));
++        first = index + 1;
++      end
++    end
++  endfunction
++
++  // Each test of a list sees what it sees in a run of its own, memories and flops without reset
++  // aside, which keep what the test before left as they would across any fabric reset.
++  initial begin
++    string list;
++    logic failed;
++    list = "workload";
++    void'($value$plusargs("test=%s", list));
++    split_tests(list);
++    seed = 1;
++    seeded = $value$plusargs("seed=%d", seed);
++    fault_index = 0;
++    fault_planted = $value$plusargs("mbist_fault=%d", fault_index);
++    total_cycles = 0;
++
++    // the planted fault stays in the macro models for the whole run
++    failed = fault_planted && tests.size() > 1;
++    if (failed)
++      $display("ERROR: +mbist_fault needs a run of its own, not a list of tests");
++
++    for (int index = 0; index < tests.size() && !failed; index++) begin
++      start_state();
++      test_name = tests[index];
++      $display("test %s, fabric_clk period %0.3f ns", test_name, period_ns);
++      power_on();
++      run_test(test_name);
++
++      // no burst may be left half way through its slice's order
++      for (int slice = 0; slice < SLICES; slice++)
++        check(outstanding[slice] == 0, $sformatf("slice %0d: %0d bursts never completed the sequence order", slice,
++                                                 outstanding[slice]));
++      if (index < tests.size() - 1)
++        rest();
++      errors += ahb.errors;
++      total_cycles += cycle;
++      $display("test %s: %0d cycles, commands %0d, errors %0d", test_name, cycle, cmd_count, errors);
++      failed = errors != 0;
++    end
  
+-    // no burst may be left half way through its slice's order
+-    for (int slice = 0; slice < SLICES; slice++)
+-      check(outstanding[slice] == 0, $sformatf("slice %0d: %0d bursts never completed the sequence order", slice,
+-                                               outstanding[slice]));
+-    errors += ahb.errors;
+     $display("scan_out followed scan_in through the lockup latches in %0d cycles", scan_checked);
+-    $display("FIGURE cycles %0d", cycle);
+-    $display("commands %0d, errors %0d", cmd_count, errors);
+-    if (errors == 0)
+-      $display("BENCH PASS");
+-    else
++    $display("FIGURE cycles %0d", total_cycles);
++    if (failed)
+       $display("BENCH FAIL");
++    else
++      $display("BENCH PASS");
+     $finish;
+   end
+ 
+@@ -2785,8 +3545,13 @@
+     logic [SCAN_CHAINS-1:0] before_change;
+     logic [SCAN_CHAINS-1:0] after_change;
+     scan_checked = 0;
+-    scan_state = 32'h6A09_E667;
++    scan_parked = 1'b0;
+     forever begin
++      if (scan_hold) begin
++        scan_parked = 1'b1;
++        wait (!scan_hold);
++        scan_parked = 1'b0;
++      end
+       @(negedge fabric_clk);
+       #(low_ns / 8.0);
+       scan_state ^= scan_state << 13;
+@@ -2814,9 +3579,11 @@
+     end
+   end
+ 
+-  // watchdog
++  // watchdog, set again for each test
+   initial begin
+-    #(400000.0 * 1.111 + 200000.0);
++    deadline = WATCHDOG_NS;
++    while ($realtime < deadline - 0.0005)
++      #(deadline - $realtime);
+     $display("ERROR: watchdog expired in test %s at cycle %0d", test_name, cycle);
+     $display("BENCH FAIL");
+     $finish;
