@@ -112,6 +112,26 @@ u_slice7  column 3, south  3,776 to 4,180              3,783 to 4,188
 
 Columns count from the west, and the places are those of run r2. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,520 of the top's scan flops.
 
+Chains of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds nine scan flops to the top, the mask register u_ahb.link_mask[7:0] and its read flop u_ahb.link_mask_read. The ECO stage stitches each between two neighbouring flops of a top segment, ahead of that segment's lockup latch, so the slice segments and the latches keep their places and each added flop moves the rest of its chain one position later. Source: build/fts_top_eco2/scan_chains.txt of run r6.
+
+=====  ===========  =====  ======  ==============================================================
+Chain  Top segment  Flops  Parity  Added flops, by position from scan_in
+=====  ===========  =====  ======  ==============================================================
+0      941          4,189  1       83 link_mask_read
+1      944          4,184  0       193 link_mask[7], 276 link_mask[4], 701 link_mask[6], 707 link_mask[5]
+2      944          4,184  0       69 link_mask[1], 76 link_mask[3], 103 link_mask[0], 105 link_mask[2]
+3      940          4,180  0       none
+4      940          4,180  0       none
+5      940          4,180  0       none
+6      940          4,188  0       none
+7      940          4,180  0       none
+=====  ===========  =====  ======  ==============================================================
+
+The chains hold 4,180 to 4,189 flops, a spread of 0.22%, and the top's segments 7,529 flops. Chain 0 has parity 1 in release 1.2, so a bit applied at its scan_in arrives at scan_out inverted. A full load of the longest chain takes 4,189 shifts, 41.89 us at 10 ns.
+
 Lockup latches
 ~~~~~~~~~~~~~~
 
@@ -141,7 +161,7 @@ ASAP7 scan flops have an inverting output only, and each flop's SI takes the QN 
 
 * A bit applied at scan_in in shift cycle s is in the flop at position L - s + 1 after L shifts, inverted when that flop's inversion is 1.
 * The value held in the flop at position p appears at scan_out in the low phase after L - p further shifts, inverted when the flop's inversion differs from the chain's parity.
-* A bit applied at scan_in appears at scan_out in the low phase after shift L, inverted when the parity is 1. No top chain has parity 1.
+* A bit applied at scan_in appears at scan_out in the low phase after shift L, inverted when the parity is 1. No top chain has parity 1 in releases 1.0 and 1.1.
 
 A full load of the longest top chain takes 4,188 shifts, 41.88 us at 10 ns. The scan simulation on the netlists of run r2 shifted a pseudo-random stream through each top chain and saw it arrive, not inverted, after exactly the chain's length on all eight chains.
 

@@ -53,7 +53,8 @@ ECO2_HOLD := 5
 ECO2_START := build/fts_top_eco1
 
 .PHONY: fts_top-eco2 eco2-release eco2-gate-check
-.PRECIOUS: $(ECO2_BUILD)/9_eco2.hash $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/final.hash
+.PRECIOUS: $(ECO2_BUILD)/9_eco2.hash $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/9_eco2_fix.hash $(ECO2_BUILD)/9_eco2_fix.odb \
+  $(ECO2_BUILD)/final.hash
 fts_top-eco2: $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/scan_chains.txt
 
 eco2_stage = mkdir -p $(1) && QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(1) FLOW_DIR=flow \
@@ -72,15 +73,31 @@ $(ECO2_BUILD)/9_eco2.odb: $(ECO2_BUILD)/9_eco2.hash
 	@echo "fts_top: link_mask_eco.tcl"
 	@$(call eco2_stage,$(ECO2_BUILD),) || { tail -n 30 $(ECO2_BUILD)/9_eco2.log; exit 1; }
 
-$(ECO2_BUILD)/scan_chains.txt $(ECO2_BUILD)/eco2_report.txt: $(ECO2_BUILD)/9_eco2.odb ;
+$(ECO2_BUILD)/scan_chains.txt $(ECO2_BUILD)/eco2_report.txt $(ECO2_BUILD)/9_eco2.spef $(ECO2_BUILD)/9_eco2_swaps.txt: \
+  $(ECO2_BUILD)/9_eco2.odb ;
 
-$(ECO2_BUILD)/final.hash: $(ECO2_BUILD)/9_eco2.odb $(VIEWS_fts_top) flow/finish.tcl $(SDC_fts_top) $(MACRO_GDS_fts_top) FORCE
+# the fix stage on the routed ECO: new loads off small existing drivers, routed incrementally
+$(ECO2_BUILD)/9_eco2_fix.hash: $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/9_eco2.spef $(ECO2_BUILD)/9_eco2_swaps.txt \
+    eco/link_mask_fix.tcl flow/load.tcl \
+    flow/fts_top/settings.tcl flow/fts_top/settings_backend.tcl $(SDC_fts_top) FORCE
+	$(call stamp,$(ECO2_SETUP) $(ECO2_HOLD))
+
+$(ECO2_BUILD)/9_eco2_fix.odb: $(ECO2_BUILD)/9_eco2_fix.hash
+	@echo "fts_top: link_mask_fix.tcl"
+	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO2_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  INPUT_DB=$(ECO2_BUILD)/9_eco2.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+	  SLICE_DIR=build/fts_slice ECO_SPEF=$(ECO2_BUILD)/9_eco2.spef ECO_SWAPS=$(ECO2_BUILD)/9_eco2_swaps.txt \
+	  ECO_OUT=$(ECO2_BUILD) ECO_SETUP=$(ECO2_SETUP) \
+	  ECO_HOLD=$(ECO2_HOLD) NUM_CORES=$(BACKEND_CORES) openroad -no_init -threads $(BACKEND_CORES) -exit eco/link_mask_fix.tcl \
+	  > $(ECO2_BUILD)/9_eco2_fix.log 2>&1 || { tail -n 30 $(ECO2_BUILD)/9_eco2_fix.log; exit 1; }
+
+$(ECO2_BUILD)/final.hash: $(ECO2_BUILD)/9_eco2_fix.odb $(VIEWS_fts_top) flow/finish.tcl $(SDC_fts_top) $(MACRO_GDS_fts_top) FORCE
 	$(call stamp,)
 
 $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/final.hash
 	@echo "fts_top: finish.tcl on the ECO"
 	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO2_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$(ECO2_BUILD)/9_eco2.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+	  INPUT_DB=$(ECO2_BUILD)/9_eco2_fix.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
 	  SLICE_DIR=build/fts_slice MACRO_GDS='$(MACRO_GDS_fts_top)' \
 	  openroad -no_init -threads $(BACKEND_CORES) -exit flow/finish.tcl > $(ECO2_BUILD)/final.log 2>&1 \
 	  || { tail -n 30 $(ECO2_BUILD)/final.log; exit 1; }

@@ -1,0 +1,242 @@
+# Timing fix of release 1.2's routed ECO (9_eco2.odb): new loads taken off small existing drivers
+# A new cell that reads an existing net far from its driver adds a long branch to that net. Where
+# the driver is a flop or a cell of x1 drive, the new loads move to a buffer of their own beside
+# the driver, so that the driver sees one more pin and its old paths keep their time. The
+# changed nets are routed incrementally, and the stage fails if setup or hold stays below the
+# ECO's goals. Run by eco/eco2.mk after eco/link_mask_eco.tcl.
+fconfigure stdout -buffering line
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+source $::env(FLOW_DIR)/$design/settings_backend.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(ECO_OUT)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set report [open $out/eco2_fix_report.txt w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+set setup_goal [expr {$::env(ECO_SETUP) * 1e-12}]
+set hold_goal [expr {$::env(ECO_HOLD) * 1e-12}]
+say "link mask ECO fix on $::env(INPUT_DB) with $::env(ECO_SPEF)"
+set hold_start [sta::worst_slack_cmd min]
+say "start: worst setup [ps [sta::worst_slack_cmd max]] ps, worst hold [ps $hold_start] ps"
+tee -quiet -file $out/eco2_fix_paths_before.txt {report_checks -path_delay max -group_path_count 12 -format end}
+
+# the first stage's swaps, made after its database was written
+set swaps 0
+set swap_file [open $::env(ECO_SWAPS)]
+while {[gets $swap_file line] >= 0} {
+  if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+    error "swap line not read: $line"
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  incr swaps
+}
+close $swap_file
+say "first stage's swaps applied: $swaps; worst setup [ps [sta::worst_slack_cmd max]] ps, worst hold [ps [sta::worst_slack_cmd min]] ps"
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+proc point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the ECO's own cells: the gates named eco2_ and the mask register's flops
+proc is_new {inst} {
+  set name [plain [$inst getName]]
+  return [expr {[string match eco2_* $name] || [string match u_ahb.link_mask* $name]}]
+}
+
+# drive from the cell name: a flop or a cell of x1 or fractional drive counts as small
+proc small_driver {master} {
+  if {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+    return 1
+  }
+  if {![regexp {^[A-Z]+[0-9]*x(\d+)} $master -> strength]} {
+    return 1
+  }
+  return [expr {$strength < 2}]
+}
+
+# existing nets with a small driver and new loads more than 15 um from it
+set reach 15.0
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_new [$driver getInst]]} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[[[$driver getInst] getMaster] isBlock] || ![small_driver $master]} {
+    continue
+  }
+  set here [point [$driver getInst]]
+  set far {}
+  foreach iterm [$net getITerms] {
+    # delay buffers for hold stay where they are, since a stronger driver would undo them
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_new $load] && ![string match eco2_hold_* [plain [$load getName]]]
+        && [distance $here [point $load]] > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] > 0} {
+    lappend branches [list $net $driver $far]
+  }
+}
+say "new loads far from a small driver: [llength $branches] nets"
+
+# free sites: a buffer takes the place of the nearest fill cell that is wide enough
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set fills {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] && [[$inst getMaster] getWidth] >= [$buffer_master getWidth]} {
+    lappend fills $inst
+  }
+}
+proc place_on_fill {inst target} {
+  set best ""
+  set best_distance 1e18
+  foreach fill $::fills {
+    set distance [distance $target [point $fill]]
+    if {$distance < $best_distance} {
+      set best $fill
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no fill cell wide enough for [plain [$inst getName]]"
+  }
+  set box [$best getBBox]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set ::fills [lsearch -all -inline -not -exact $::fills $best]
+  odb::dbInst_destroy $best
+  return $best_distance
+}
+
+if {[llength $branches] > 0} {
+  global_route -start_incremental
+  set changed {}
+  set count 0
+  foreach branch $branches {
+    lassign $branch net driver far
+    set name eco2_fix_[incr count]
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set moved [place_on_fill $inst [point [$driver getInst]]]
+    lappend changed $net $output
+    say [format "fix: %s beside %s (%s), %d new loads moved off %s, %.1f um from the driver" $name \
+      [plain [[$driver getInst] getName]] [[[$driver getInst] getMaster] getName] [llength $far] [plain [$net getName]] $moved]
+  }
+  global_connect
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  tee -file $out/eco2_fix_global_route.txt {global_route -end_incremental -verbose}
+
+  # The database carries the route guides of every net, and the detailed router would rip up and
+  # route again every net that has guides, so only the changed nets keep theirs.
+  set kept [dict create]
+  foreach net $changed {
+    dict set kept $net 1
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![dict exists $kept $net] && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  say "route guides cleared on $cleared nets, kept on [dict size $kept]"
+
+  detailed_route -output_drc $out/eco2_fix_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  say "detailed route: $violations violations"
+  if {$violations > 0} {
+    write_db $out/9_eco2_fix_route_failed.odb
+    error "detailed route ends with $violations violations"
+  }
+
+  # the database is written ahead of extraction, which drops the router's patches, and takes
+  # its final name only once timing has been judged
+  write_db $out/9_eco2_fix_unjudged.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/9_eco2_fix.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/9_eco2_fix.spef
+  }
+} else {
+  write_db $out/9_eco2_fix_unjudged.odb
+  file copy -force $::env(ECO_SPEF) $out/9_eco2_fix.spef
+  set count 0
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+say "routed: worst setup [ps $setup] ps, worst hold [ps $hold] ps, $count buffers added"
+tee -quiet -file $out/eco2_fix_paths.txt {report_checks -path_delay max -group_path_count 12 -format end}
+tee -quiet -append -file $out/eco2_fix_paths.txt {report_checks -path_delay min -group_path_count 12 -format end}
+tee -quiet -append -file $out/eco2_fix_paths.txt {report_checks -path_delay max -fields {slew capacitance fanout}}
+# hold at least its goal, or no worse than at the start where a path that the ECO leaves alone
+# already stood below it
+if {$setup < $setup_goal || $hold < min($hold_goal, $hold_start)} {
+  error "routed timing misses: setup [ps $setup] ps, hold [ps $hold] ps"
+}
+# the ECO's cells by type, as they stand after both stages' swaps
+set types [dict create]
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    dict incr types [[$inst getMaster] getName]
+  }
+}
+say "ECO cells by type:"
+dict for {master number} [lsort -stride 2 $types] {
+  say [format "  %-24s %d" $master $number]
+}
+say "ECO cells: [tcl::mathop::+ {*}[dict values $types]]"
+file rename -force $out/9_eco2_fix_unjudged.odb $out/9_eco2_fix.odb
+close $report
+exit
