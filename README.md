@@ -47,7 +47,7 @@ Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS (releas
 | mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (one more proved equivalent); survivors 12 and 95 are in runs/fts_top_mutant_survivors.txt | run r2 |
 | RTL coverage, slice | 90% lines and branches | 100% and 100% | run s8 |
 | RTL coverage, top | 90% lines and branches | 99.63% and 95.79% | run r2 |
-| burst commands per cycle, one link masked (release 1.2) | at least 7.0 | 7.00 (all 20 runs of the patched bench pass; sign-off's design check fails, since it allows 12 runs) | patched bench under signoff, runs/eco2/bench_r5.txt |
+| burst commands per cycle, one link masked (release 1.2) | at least 7.0 | 7.00, with the workload at 8.00 and grant to command 18 cycles on the patched bench (20 tests in 11 runs; mutants 29 of 30 and 19 of 20, coverage 99.63% and 95.82%) | patched bench under signoff --only, runs/eco2/bench_merged.txt |
 | top setup and hold, release 1.2 | setup at least +20 ps at SS, hold at least +5.0 ps at FF | missed in the first attempt: setup -85.5 ps at SS on the ECO stage's own extraction of its routed database, hold +3.7 ps (release 1.1 in the same analysis: +26.1 and +4.2 ps) | run r5, runs/eco2/record.rst |
 | port skew and clock slew, release 1.2 | at most 40 ps; at most 57.565 ps | not measured (no sign-off of release 1.2 yet) | - |
 | scan chains, release 1.2 | 8 per level, lengths within 3% | top 4,180 to 4,189 flops (0.22%), nine flops added to the top's segments | run r5 stage report |
@@ -77,8 +77,7 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 ## Open
 
 * Release 1.2 is not signed off. The ECO stage's first routed attempt (run r5) missed setup (-85.5 ps at SS against +20 ps); its finish stage, sign-off, the frozen figures and the project's checks on its netlists were not run, and no clean `make signoff` of release 1.2 has run.
-* The release 1.2 bench (eco/eco2/bench.patch) passes all 20 runs with 7.00 commands per cycle masked, mutants 29 of 30 and 19 of 20, coverage 99.63% and 95.82% (runs/eco2/bench_r5.txt), but designs/fts_top_eco2.json lists 20 runs where sign-off allows 12, so sign-off's design check and CI's patched-bench step fail until the runs are merged.
-* Two mutant survivors at the top, in release 1.0 and on the patched RTL: 95 is argued equivalent, and 12's equivalence proof was not decided; a reset test with commands held in the buffers kills the same fault in 84 of 128 buffer entries but not in 12's (runs/fts_top_mutant_survivors.txt, runs/eco2/bench_r5.txt).
+* Two mutant survivors at the top, in release 1.0 and on the patched RTL. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
 * The detailed route of the top is not repeatable at twelve threads (runs r3 and r4: +14.8 and +15.4 ps of setup at SS on the flow's report).
 * The fix of commit e1180f6 (the slices' clock-pin rows in make signoff's targets step) has not yet been seen in a clean `make signoff`.
 
