@@ -35,6 +35,8 @@ Each new flop stands between two neighbouring flops of a top segment, ahead of t
 
 In run r7 every new flop's clock leaf was traced through 13 cells to fabric_clk with no clock gate. Each mask flop joined a leaf within 2.5 um, with 30 or 31 sinks and a slew of 41.5 to 43.5 ps at SS, and the read flop a leaf of 12 sinks 29.6 um away (28.4 ps).
 
+The picture runs/eco2/fts_top_eco2_r7_grt.png (eco/picture_eco2.tcl on run r7's global-route database, 9_eco2_grt.odb) shows the new cells and the nets that they touch: the groups in the spine below u_slice2 and u_slice4 and in the north band, and the routed wires of the existing nets that they read. The new nets have no wires at that stage, so they are not drawn.
+
 make eco2-gate-check puts a clock gate ahead of the chosen leaf and the stage stops at its check (runs/eco2/gate_check.txt).
 
 Routing and timing, attempt by attempt
