@@ -110,4 +110,6 @@ Not run
 
 Because no attempt produced a routed database that meets the goals, these were not run on release 1.2: the fix stage's work on a routed database of run r7, the finish stage, `signoff run signoff/fts_top_eco2.toml`, the frozen figures, make targets, flat timing, scan-sim, mbist-sim, xcheck, the chain checks on the ECO's database, the hand-off views, the clean make signoff, --record and --release. Sign-off's equivalence check was run on a trial base only (6 of 6 items, before run r5).
 
+A diagnostic detailed route of run r7's global-route database in a fresh session, with the wires of every net at u_ahb.cfg_max0[9] removed as well (not part of make), ended its passes with 2234, 275, 198, 145, 130, 131, 127, 127, 127, 127, 117, 116, 116, 112, 118, 112, 112, 523, 480, 479, 485, 479, 479, 274, 274, 949, 917, 917 violations and was still running when the session ended, so it did not converge either.
+
 What the next attempt needs: the router must converge and finish on the changed nets. The violation report of the last passes has to be read first, with the picture of the new cells around u_ahb.cfg_max0[9], since the stage's cells stand on sites that only fill covered and may crowd the pins of their neighbours; DRT-1231 calls for removing the wires of the nets at that pin and routing again, as the detailed router's known behaviour on ECOs suggests.
