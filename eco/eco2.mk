@@ -73,11 +73,11 @@ $(ECO2_BUILD)/9_eco2.odb: $(ECO2_BUILD)/9_eco2.hash
 	@echo "fts_top: link_mask_eco.tcl"
 	@$(call eco2_stage,$(ECO2_BUILD),) || { tail -n 30 $(ECO2_BUILD)/9_eco2.log; exit 1; }
 
-$(ECO2_BUILD)/scan_chains.txt $(ECO2_BUILD)/eco2_report.txt $(ECO2_BUILD)/9_eco2.spef $(ECO2_BUILD)/9_eco2_swaps.txt: \
+$(ECO2_BUILD)/scan_chains.txt $(ECO2_BUILD)/eco2_report.txt $(ECO2_BUILD)/9_eco2.spef $(ECO2_BUILD)/9_eco2_swaps.txt $(ECO2_BUILD)/eco2_routed_nets.txt: \
   $(ECO2_BUILD)/9_eco2.odb ;
 
 # the fix stage on the routed ECO: new loads off small existing drivers, routed incrementally
-$(ECO2_BUILD)/9_eco2_fix.hash: $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/9_eco2.spef $(ECO2_BUILD)/9_eco2_swaps.txt \
+$(ECO2_BUILD)/9_eco2_fix.hash: $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/9_eco2.spef $(ECO2_BUILD)/9_eco2_swaps.txt $(ECO2_BUILD)/eco2_routed_nets.txt \
     eco/link_mask_fix.tcl flow/load.tcl \
     flow/fts_top/settings.tcl flow/fts_top/settings_backend.tcl $(SDC_fts_top) FORCE
 	$(call stamp,$(ECO2_SETUP) $(ECO2_HOLD))
@@ -86,7 +86,7 @@ $(ECO2_BUILD)/9_eco2_fix.odb: $(ECO2_BUILD)/9_eco2_fix.hash
 	@echo "fts_top: link_mask_fix.tcl"
 	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO2_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	  INPUT_DB=$(ECO2_BUILD)/9_eco2.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
-	  SLICE_DIR=build/fts_slice ECO_SPEF=$(ECO2_BUILD)/9_eco2.spef ECO_SWAPS=$(ECO2_BUILD)/9_eco2_swaps.txt \
+	  SLICE_DIR=build/fts_slice ECO_SPEF=$(ECO2_BUILD)/9_eco2.spef ECO_SWAPS=$(ECO2_BUILD)/9_eco2_swaps.txt ECO_ROUTED=$(ECO2_BUILD)/eco2_routed_nets.txt \
 	  ECO_OUT=$(ECO2_BUILD) ECO_SETUP=$(ECO2_SETUP) \
 	  ECO_HOLD=$(ECO2_HOLD) NUM_CORES=$(BACKEND_CORES) openroad -no_init -threads $(BACKEND_CORES) -exit eco/link_mask_fix.tcl \
 	  > $(ECO2_BUILD)/9_eco2_fix.log 2>&1 || { tail -n 30 $(ECO2_BUILD)/9_eco2_fix.log; exit 1; }

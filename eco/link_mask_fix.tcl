@@ -210,9 +210,100 @@ if {[llength $branches] > 0} {
     read_spef -corner $corner $out/9_eco2_fix.spef
   }
 } else {
-  write_db $out/9_eco2_fix_unjudged.odb
   file copy -force $::env(ECO_SPEF) $out/9_eco2_fix.spef
   set count 0
+}
+
+# setup on the paths that the change touched: through a new cell or a net that the first stage
+# routed, its nets beside the new cells among them. In run r9 the route of such a net, between
+# two buffers on the scan path into g_scan[4]'s lockup latch, came out 7 fF heavier than release
+# 1.1's and took that path from +31.5 ps to +13.7 ps. A path below the goal takes SLVT swaps of
+# its cells, its launching register included, which keep every footprint and wire; a swap
+# stands only where it lifts the path and hold keeps its goal.
+set routed_nets [dict create]
+set names [open $::env(ECO_ROUTED)]
+while {[gets $names line] >= 0} {
+  dict set routed_nets $line 1
+}
+close $names
+if {[dict size $routed_nets] == 0} {
+  error "no routed nets listed in $::env(ECO_ROUTED)"
+}
+proc touched {path} {
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[is_new [$iterm getInst]] || ($net ne "NULL" && [dict exists $::routed_nets [plain [$net getName]]])} {
+      return 1
+    }
+  }
+  return 0
+}
+proc flavour_swap {name flavour} {
+  set inst [get_cells $name]
+  regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] all stem
+  replace_cell $inst [lindex [get_lib_cells */$stem$flavour] 0]
+}
+set late_swaps {}
+while {1} {
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $candidate slack] * 1e-12 >= $setup_goal} {
+      break
+    }
+    if {[touched $candidate]} {
+      set path $candidate
+      break
+    }
+  }
+  if {$path eq ""} {
+    break
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  set best ""
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    set master [get_property [$pin instance] ref_name]
+    set name [get_full_name [$pin instance]]
+    # cells of the clock tree stay, since a swap there moves every sink of the branch
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(L|R)$} $master all was]} {
+      continue
+    }
+    flavour_swap $name SL
+    set now [get_property [get_pins $endpoint] slack_max]
+    if {$now > $slack + 0.1 && [sta::worst_slack_cmd min] >= min($hold_goal, $hold_start)} {
+      set best [list $name $was $now]
+      set slack $now
+    }
+    flavour_swap $name $was
+  }
+  if {$best eq ""} {
+    say [format "setup %.1f ps at %s, no swap on its path lifts it" $slack $endpoint]
+    break
+  }
+  lassign $best name was now
+  flavour_swap $name SL
+  lappend late_swaps $name
+  say [format "swap: %s %s to SL, path to %s %.1f ps, worst hold %s ps" $name $was $endpoint $now [ps [sta::worst_slack_cmd min]]]
+}
+if {[llength $late_swaps] > 0 && $count > 0} {
+  error "swaps after this stage's own detailed route would go unwritten, since its database was written ahead of extraction"
+}
+if {$count == 0} {
+  write_db $out/9_eco2_fix_unjudged.odb
 }
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
