@@ -299,6 +299,53 @@ while {1} {
   lappend late_swaps $name
   say [format "swap: %s %s to SL, path to %s %.1f ps, worst hold %s ps" $name $was $endpoint $now [ps [sta::worst_slack_cmd min]]]
 }
+# slew at the loads of the ECO's nets: Liberty's limits, at SS. In run r9 the INVx3 that drives
+# hold_mask to the eight mask flops' gates (42 fF, most of it wire) gave the four farthest
+# 338 ps against a limit of 320 ps, which sign-off's electrical check failed. A driver of such
+# a net goes to SLVT, which keeps its footprint and wires; a limit still broken fails the stage.
+proc slew_violators {} {
+  set pins {}
+  tee -quiet -file $::out/eco2_fix_slew.txt {report_check_types -max_slew -violators}
+  set file [open $::out/eco2_fix_slew.txt]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      error "slew line not read: $line"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "slew: [llength $pins] pins read, [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+set slew_swaps 0
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set name [get_full_name $driver]
+  set db_inst [sta::sta_to_db_inst $driver]
+  if {![dict exists $routed_nets [get_full_name $net]] && ($db_inst eq "NULL" || ![is_new $db_inst])} {
+    error "slew at $pin, on a net that the ECO did not route"
+  }
+  set master [get_property $driver ref_name]
+  if {[regexp {_ASAP7_75t_(L|R)$} $master all was]} {
+    flavour_swap $name SL
+    incr slew_swaps
+    lappend late_swaps $name
+    say [format "slew: %s %s to SL for %s, worst hold %s ps" $name $was $pin [ps [sta::worst_slack_cmd min]]]
+  }
+}
+set slew_left [sta::max_slew_violation_count]
+say "slew: $slew_swaps drivers to SL, $slew_left pins over their limit"
+if {$slew_left > 0} {
+  error "slew over the limit at $slew_left pins: [slew_violators]"
+}
+
 if {[llength $late_swaps] > 0 && $count > 0} {
   error "swaps after this stage's own detailed route would go unwritten, since its database was written ahead of extraction"
 }
