@@ -177,8 +177,18 @@ dict for {name chain} $scan_flops {
 if {$missing > 0} {
   fail "$missing scan flops are in no chain"
 }
+# The top's own segments were stitched within one flop of each other. Release 1.2's ECO puts its
+# mask flops into the segments by placement within the 3% balance (architecture, section
+# "Release 1.2: links taken out of service"), so its check takes CHAIN_OWN_SPREAD_PCT = 3.
 set spread [expr {[tcl::mathfunc::max {*}$own_lengths] - [tcl::mathfunc::min {*}$own_lengths]}]
-if {$spread > 1} {
+if {[info exists ::env(CHAIN_OWN_SPREAD_PCT)] && $::env(CHAIN_OWN_SPREAD_PCT) ne ""} {
+  set allowed [expr {$::env(CHAIN_OWN_SPREAD_PCT) / 100.0 * [tcl::mathfunc::max {*}$own_lengths]}]
+  puts [format "own chain lengths %s, spread %d flops (%.2f %%, at most %s %%)" $own_lengths $spread \
+    [expr {100.0 * $spread / [tcl::mathfunc::max {*}$own_lengths]}] $::env(CHAIN_OWN_SPREAD_PCT)]
+  if {$spread > $allowed} {
+    fail "own chain lengths $own_lengths differ by $spread, over $::env(CHAIN_OWN_SPREAD_PCT) %"
+  }
+} elseif {$spread > 1} {
   fail "own chain lengths $own_lengths differ by $spread"
 }
 

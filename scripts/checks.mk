@@ -47,5 +47,6 @@ TOP_CHAINS_LOG = $(or $(CHECKS_DIR),build/checks)/chains_$(notdir $(TOP_DIR)).lo
 check-top-chains:
 	@mkdir -p $(dir $(TOP_CHAINS_LOG))
 	@CHECK_DB=$(TOP_DIR)/final.odb CHAIN_REPORT=$(TOP_DIR)/scan_chains.txt SLICE_REPORT=build/fts_slice/scan_chains.txt \
+	  CHAIN_OWN_SPREAD_PCT=$(if $(filter 1.2,$(top_release)),3) \
 	  openroad -no_init -exit flow/check_chains.tcl > $(TOP_CHAINS_LOG) 2>&1; \
 	  status=$$?; tail -n 3 $(TOP_CHAINS_LOG); exit $$status
