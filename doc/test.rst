@@ -115,7 +115,7 @@ Columns count from the west, and the places are those of run r2. The chains ther
 Chains of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds nine scan flops to the top, the mask register u_ahb.link_mask[7:0] and its read flop u_ahb.link_mask_read. The ECO stage stitches each between two neighbouring flops of a top segment, ahead of that segment's lockup latch, so the slice segments and the latches keep their places and each added flop moves the rest of its chain one position later. Source: build/fts_top_eco2/scan_chains.txt of run r7, as written by the first ECO stage before its detailed route.
+Release 1.2 adds nine scan flops to the top, the mask register u_ahb.link_mask[7:0] and its read flop u_ahb.link_mask_read. The ECO stage stitches each between two neighbouring flops of a top segment, ahead of that segment's lockup latch, so the slice segments and the latches keep their places and each added flop moves the rest of its chain one position later. Source: build/fts_top_eco2/scan_chains.txt of run r9, the same as run r7's, whose final netlist make scan-sim shifted through every chain and make check-top-chains traced against that report.
 
 =====  ===========  =====  ======  ==============================================================
 Chain  Top segment  Flops  Parity  Added flops, by position from scan_in

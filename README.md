@@ -8,11 +8,11 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 | Release | Commit | Layout | Change | Verdict |
 |---|---|---|---|---|
-| 1.2 | open | runs r5 to r7 (three attempts) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | not signed off: attempts 1 and 2 missed setup after routing, attempt 3 met its goals at global route but its detailed route did not finish |
+| 1.2 | open | run r9 (attempt 4) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | sign-off of run r9's layout: every check passed but record, which only a recorded run writes (setup +24.6 ps, hold +5.078 ps, frozen 4 of 4); no clean `make signoff` and no `--release` yet |
 | 1.1 | c07250b (tag v1.1) | run r4 | clock ECO of release 1.0's routed top: eight threshold-voltage swaps, no cell moved, no wire changed (eco/eco.mk) | SIGNOFF PASS at fts_slice and fts_top_eco1 in a clean `make signoff` of commit 40dedbd; `--release`: SIGNOFF PASS, 32 checks |
 | 1.0 | 77b8c56 (tag v1.0) | run r2 | first release of both levels | SIGNOFF PASS at fts_slice and fts_top in a clean `make signoff` of commit e99f307; `--release`: SIGNOFF PASS at both levels |
 
-Release 1.2 lets chip software take a fabric link that still accepts commands out of service and return it later, without a fabric reset and without stranding a burst (Specification, section Links out of service; Integration, section Links out of service). The RTL and bench changes are patches in eco/eco2/, applied by make to a copy of the sources under build/, so that make still builds releases 1.0 and 1.1 from the unchanged sources. Two scripted stages, eco/link_mask_eco.tcl and eco/link_mask_fix.tcl, build the change on release 1.1's routed database. In run r7 the first stage added 244 cells on sites that only fill covered, moved no cell, and met its goals on the incremental global route (+33.7 ps of setup through the change, hold +4.2 ps), but its detailed route stood at 119 violations after nine passes and then stopped with DRT-1231. The earlier attempts routed the whole top again, through route guides left on every net, and missed setup on small drivers of the new logic. runs/eco2/record.rst gives each attempt, its cause and what is left.
+Release 1.2 lets chip software take a fabric link that still accepts commands out of service and return it later, without a fabric reset and without stranding a burst (Specification, section Links out of service; Integration, section Links out of service). The RTL and bench changes are patches in eco/eco2/, applied by make to a copy of the sources under build/, so that make still builds releases 1.0 and 1.1 from the unchanged sources. Two scripted stages, eco/link_mask_eco.tcl and eco/link_mask_fix.tcl, build the change on release 1.1's routed database: run r9 added 244 cells on sites that only fill covered, moved and removed no cell, and routed 1,290 nets again (the changed and new ones, and those whose wires crossed the new cells' sites) to no violation of the ECO's own. Three earlier attempts routed the whole top again, missed setup on small drivers, or stalled in the detailed route on wires left over the new cells; runs/eco2/record.rst gives each attempt, its cause and the figures before and after.
 
 Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS (release 1.0: 39.4 ps) and port skew at 38.96 ps, and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Release 1.0's records are runs/backend.rst and runs/index.rst. At later commits, `make fts_top-final` still builds release 1.0's top and `make fts_top-eco1` release 1.1's.
 
@@ -48,9 +48,10 @@ Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS (releas
 | RTL coverage, slice | 90% lines and branches | 100% and 100% | run s8 |
 | RTL coverage, top | 90% lines and branches | 99.63% and 95.79% | run r2 |
 | burst commands per cycle, one link masked (release 1.2) | at least 7.0 | 7.00, with the workload at 8.00 and grant to command 18 cycles on the patched bench (20 tests in 11 runs; mutants 29 of 30 and 19 of 20, coverage 99.63% and 95.82%) | patched bench under signoff --only, runs/eco2/bench_merged.txt |
-| top setup and hold, release 1.2 | setup at least +20 ps at SS, hold at least +5.0 ps at FF | not measured by sign-off. Routed, in the stage's own analysis: -85.5 ps (run r5) and -22.1 ps (run r6) after swaps, hold +3.7 and +4.4 ps; run r7 +33.7 ps through the change and hold +4.2 ps at global route, not routed (release 1.1 in the same analysis: +26.1 and +4.2 ps) | runs r5 to r7, runs/eco2/record.rst |
-| port skew and clock slew, release 1.2 | at most 40 ps; at most 57.565 ps | not measured (no sign-off of release 1.2 yet) | - |
-| scan chains, release 1.2 | 8 per level, lengths within 3% | top 4,180 to 4,189 flops (0.22%), nine flops added to the top's segments (Test, section Chains of release 1.2) | run r7 stage report |
+| top setup and hold, release 1.2 | setup at least +20 ps at SS, hold at least +5.0 ps at FF | setup +24.6 ps at SS, hold +5.078 ps at FF, signed off (release 1.1: +26.1 and +5.0 ps) | run r9, runs/eco2/fts_top_eco2_signoff_r9.txt |
+| port skew and clock slew, release 1.2 | at most 40 ps; at most 57.565 ps | 39.57 ps; 57.565 ps | goals of signoff/fts_top_eco2.toml, run r9 |
+| scan chains, release 1.2 | 8 per level, lengths within 3% | top 4,180 to 4,189 flops (0.21%), the top's own segments 940 to 944 (0.42%), nine flops added (Test, section Chains of release 1.2); all shifted on the final netlist | make scan-sim and make check-top-chains on run r9 |
+| flat timing and slices' clock pins, release 1.2 | flat setup at least +20 ps, flat hold at least +5 ps (and +5 ps across a slice boundary); slice pins within 10 ps, mean within 15 ps of 245 ps | flat setup +25.3 ps, hold +5.1 ps (inside the top); slice pins 237.4 to 244.0 ps, spread 6.6 ps, mean 240.9 ps | make flat-timing and make targets on run r9 (runs/eco2/flat_targets_r9.txt) |
 
 Each figure names its run, and runs/index.rst gives every layout run with its commit. Timing figures rest on the typical-only views of the register files, so they are estimates, and so are the drop and power figures, which take each register file's power from that view.
 
@@ -76,9 +77,9 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 
 ## Open
 
-* Release 1.2 is not signed off. Its third attempt (run r7) has no finished detailed route: 119 violations after nine passes, then DRT-1231 on a scan-enable pin of a net that the change touched. The finish stage, sign-off, the frozen figures, the project's checks on the ECO's netlists, the clean `make signoff`, --record and --release of release 1.2 have not run. The setup goal has been missed after routing twice (runs r5 and r6), for causes that run r7 removed, so it is not yet listed as missed three times.
+* Release 1.2 has no release commit yet. Run r9 was built stage by stage on one build folder with the stages of commits 9afe317 to 85e4672; its sign-off passed every check but record (runs/eco2/fts_top_eco2_signoff_r9.txt), and the project's checks, flat timing and targets passed on it. The clean `make signoff` of one commit (about six hours at twelve threads, longer than a session's landing window), its --record and `signoff run signoff/fts_top_eco2.toml --release` have not run, so the fix of commit e1180f6 (the slices' clock-pin rows in make signoff's targets step) has not yet been seen in a clean run either.
+* The ECO stage's detailed route leaves 28 spacing violations between the clock trunk's wires (non-default rules) and the rails or wires beside them, on nets that it does not route; the stage lists them (runs/eco2/route_standing_r9.txt) and fails only on violations of its own. Sign-off's design rule check passed on the windows that it drew (265 of 1,323). The stage's new checks (its own violations, slew on the routed nets) have not been seen to fail on a bad input.
 * Two mutant survivors at the top, in release 1.0 and on the patched RTL. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
 * The detailed route of the top is not repeatable at twelve threads (runs r3 and r4: +14.8 and +15.4 ps of setup at SS on the flow's report).
-* The fix of commit e1180f6 (the slices' clock-pin rows in make signoff's targets step) has not yet been seen in a clean `make signoff`.
 
 `signoff` is the project's sign-off and is named here as a tool the project needs. No check of it was found wrong, so signoff/pending holds no 'tool:' row.
