@@ -82,14 +82,26 @@ $(ECO2_BUILD)/9_eco2_fix.hash: $(ECO2_BUILD)/9_eco2.odb $(ECO2_BUILD)/9_eco2.spe
     flow/fts_top/settings.tcl flow/fts_top/settings_backend.tcl $(SDC_fts_top) FORCE
 	$(call stamp,$(ECO2_SETUP) $(ECO2_HOLD))
 
+# eco2_fix_stage OUT_FOLDER FAULT
+eco2_fix_stage = mkdir -p $(1) && QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  INPUT_DB=$(ECO2_BUILD)/9_eco2.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
+  SLICE_DIR=build/fts_slice ECO_SPEF=$(ECO2_BUILD)/9_eco2.spef ECO_SWAPS=$(ECO2_BUILD)/9_eco2_swaps.txt \
+  ECO_ROUTED=$(ECO2_BUILD)/eco2_routed_nets.txt ECO_OUT=$(1) ECO_SETUP=$(ECO2_SETUP) ECO_HOLD=$(ECO2_HOLD) ECO_FAULT=$(2) \
+  NUM_CORES=$(BACKEND_CORES) openroad -no_init -threads $(BACKEND_CORES) -exit eco/link_mask_fix.tcl > $(1)/9_eco2_fix.log 2>&1
+
 $(ECO2_BUILD)/9_eco2_fix.odb: $(ECO2_BUILD)/9_eco2_fix.hash
 	@echo "fts_top: link_mask_fix.tcl"
-	@QT_QPA_PLATFORM=offscreen DESIGN=fts_top BUILD=$(ECO2_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  INPUT_DB=$(ECO2_BUILD)/9_eco2.odb FLOW_SDC=$(SDC_fts_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORNERS='SS FF' \
-	  SLICE_DIR=build/fts_slice ECO_SPEF=$(ECO2_BUILD)/9_eco2.spef ECO_SWAPS=$(ECO2_BUILD)/9_eco2_swaps.txt ECO_ROUTED=$(ECO2_BUILD)/eco2_routed_nets.txt \
-	  ECO_OUT=$(ECO2_BUILD) ECO_SETUP=$(ECO2_SETUP) \
-	  ECO_HOLD=$(ECO2_HOLD) NUM_CORES=$(BACKEND_CORES) openroad -no_init -threads $(BACKEND_CORES) -exit eco/link_mask_fix.tcl \
-	  > $(ECO2_BUILD)/9_eco2_fix.log 2>&1 || { tail -n 30 $(ECO2_BUILD)/9_eco2_fix.log; exit 1; }
+	@$(call eco2_fix_stage,$(ECO2_BUILD),) || { tail -n 30 $(ECO2_BUILD)/9_eco2_fix.log; exit 1; }
+
+# the fix stage's slew check, seen to fail: with the driver's swap left out, the stage must stop
+# at the check
+.PHONY: eco2-slew-check
+eco2-slew-check: $(ECO2_BUILD)/9_eco2.odb
+	@rm -rf build/fts_top_eco2_slew
+	@if $(call eco2_fix_stage,build/fts_top_eco2_slew,no_slew_swap); then \
+	  echo "the fix stage passed with the slew swap left out"; exit 1; fi
+	@grep -m 1 "slew over the limit" build/fts_top_eco2_slew/9_eco2_fix.log || { echo "the fix stage failed, but not at the slew check"; \
+	  tail -n 20 build/fts_top_eco2_slew/9_eco2_fix.log; exit 1; }
 
 $(ECO2_BUILD)/final.hash: $(ECO2_BUILD)/9_eco2_fix.odb $(VIEWS_fts_top) flow/finish.tcl $(SDC_fts_top) $(MACRO_GDS_fts_top) FORCE
 	$(call stamp,)

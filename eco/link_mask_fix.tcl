@@ -333,6 +333,10 @@ foreach pin [slew_violators] {
     error "slew at $pin, on a net that the ECO did not route"
   }
   set master [get_property $driver ref_name]
+  # make eco2-slew-check runs the stage with ECO_FAULT=no_slew_swap, which must fail it here
+  if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "no_slew_swap"} {
+    continue
+  }
   if {[regexp {_ASAP7_75t_(L|R)$} $master all was]} {
     flavour_swap $name SL
     incr slew_swaps
