@@ -68,7 +68,7 @@ r5   1e24ba5    fts_top    ECO, link mask  -85.5     -          3.7     0       
 r6   52c8be5    fts_top    ECO, link mask  -22.1     -          4.4     0         0      -            release 1.2, second attempt on run r5's build: 203 cells, routed clean (every net again); setup missed
 r7   19761a4    fts_top    ECO, global     +26.1     -          4.2     -         -      -            release 1.2, third attempt: 244 cells, +33.7 ps through the change; detailed route stopped, DRT-1231
 r8   9afe317    fts_top    ECO, link mask  -         -          -       -         28     -            release 1.2, fourth attempt: nets beside the new cells routed again; detailed route at 28 standing violations, stopped by hand
-r9   85e4672    fts_top    ECO sign-off    +24.6     0          5.1     0         0      71.6%        release 1.2, fourth attempt: 1,290 nets routed, 0 violations of the ECO (28 standing); fts_top_eco2 31 checks passed, record open; flat +25.3/+5.1 ps
+r9   85e4672    fts_top    ECO sign-off    +24.6     0          5.1     0         0      71.6%        release 1.2, fourth attempt: 1,290 nets routed, 0 violations of the ECO (28 standing); fts_top_eco2 SIGNOFF PASS with --record, 31 checks; flat +25.3/+5.1 ps
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.

@@ -48,3 +48,21 @@ fts_top_eco1,setup_slack_ns,0.026123
 fts_top_eco1,synth_cells,37436
 fts_top_eco1,timed_endpoints,69213
 fts_top_eco1,wire_length_um,666453
+fts_top_eco2,bench_commands_per_cycle,8
+fts_top_eco2,bench_commands_per_cycle_masked,7
+fts_top_eco2,bench_cycles,9431
+fts_top_eco2,bench_grant_to_command_cycles,18
+fts_top_eco2,bench_max_grant_to_command_cycles,18
+fts_top_eco2,cell_area_um2,6666.33
+fts_top_eco2,core_area_um2,124683
+fts_top_eco2,die_area_um2,125484
+fts_top_eco2,excepted_endpoints,1610
+fts_top_eco2,exceptions,17
+fts_top_eco2,hold_slack_ns,0.005078
+fts_top_eco2,max_delays_ns,1
+fts_top_eco2,period_ns,1.111
+fts_top_eco2,power_mw,308.286
+fts_top_eco2,setup_slack_ns,0.024643
+fts_top_eco2,synth_cells,37778
+fts_top_eco2,timed_endpoints,69285
+fts_top_eco2,wire_length_um,672582

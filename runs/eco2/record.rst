@@ -5,7 +5,7 @@ Release 1.2 adds LINK_MASK and LINK_DRAINED to release 1.1's routed top as a fun
 
 Run r5 built fts_slice, release 1.0's top and release 1.1's ECO from an empty build folder at commit 4a70029 (make fts_slice-final, make fts_top-final, make eco1-release). Runs r6 to r9 ran the ECO stages of later commits on that same build. None of them is a clean make signoff of one commit.
 
-Attempt 4 (runs r8 and r9) is the first to reach sign-off. Its first stage routes the changed nets and the nets beside the new cells to no violation of the ECO's own, and the fix stage takes setup to +25.3 ps (hold +4.4 ps) in the stage's analysis. Sign-off of run r9's layout (run without --record: every check passed but record, which needs a recorded run; setup +24.6 ps at SS, hold +5.078 ps at FF, port skew 39.57 ps, clock slew 57.565 ps, frozen 4 of 4). Attempts 1 and 2 (runs r5 and r6) routed the whole top again and missed setup; attempt 3 (run r7) met its goals at global route, but its detailed route did not converge.
+Attempt 4 (runs r8 and r9) is the first to reach sign-off. Its first stage routes the changed nets and the nets beside the new cells to no violation of the ECO's own, and the fix stage takes setup to +25.3 ps (hold +4.4 ps) in the stage's analysis. Sign-off of run r9's layout (every check passed but record in a first run, and SIGNOFF PASS in a second with --record; setup +24.6 ps at SS, hold +5.078 ps at FF, port skew 39.57 ps, clock slew 57.565 ps, frozen 4 of 4). Attempts 1 and 2 (runs r5 and r6) routed the whole top again and missed setup; attempt 3 (run r7) met its goals at global route, but its detailed route did not converge.
 
 The change
 ----------
@@ -118,7 +118,7 @@ Sign-off's frozen check (keep placement, pins, pin_order and outline, from build
 Sign-off
 --------
 
-`signoff run signoff/fts_top_eco2.toml` on run r9's layout passed every check but record: 31 passed, antenna and rebuilt not applicable, and record failed because runs/signoff.csv had no row for fts_top_eco2, which only a run with --record writes (runs/eco2/fts_top_eco2_signoff_r9.txt). Its goals passed 8 of 8: setup +24.6 ps at SS, hold +5.078 ps at FF, port skew 39.57 ps, clock slew 57.565 ps, and 7.0 commands per cycle with one link masked. The design rule deck ran on 265 of the die's 1,323 windows, as sign-off draws them; whether those include the 28 places that the router left is not known.
+`signoff run signoff/fts_top_eco2.toml` on run r9's layout passed every check but record: 31 passed, antenna and rebuilt not applicable, and record failed because runs/signoff.csv had no row for fts_top_eco2, which only a run with --record writes (runs/eco2/fts_top_eco2_signoff_r9.txt). Its goals passed 8 of 8: setup +24.6 ps at SS, hold +5.078 ps at FF, port skew 39.57 ps, clock slew 57.565 ps, and 7.0 commands per cycle with one link masked. The design rule deck ran on 265 of the die's 1,323 windows, as sign-off draws them; whether those include the 28 places that the router left is not known. Sign-off's routing check notes that it holds nets with a non-default rule to the LEF's spacing, not to that rule's, and it passed. A second run with --record on the same layout wrote release 1.2's figures to runs/signoff.csv and gave SIGNOFF PASS fts_top_eco2: 31 passed; not applicable: antenna, rebuilt, record, with the same figures (runs/eco2/fts_top_eco2_signoff_r9_record.txt). It is a sign-off of an incremental build, not of the clean make signoff that the release calls for.
 
 The project's checks on the same layout (runs/eco2/project_checks_r9.txt): xcheck, mbist-sim (a clean run and twelve planted faults), scan-sim, check-top-chains (the top's own segments 940 to 944 flops, within the 3% of the plan; the full chains 4,180 to 4,189, 0.21%), the hand-off views of both levels from build/release_eco2, pin order and chain files passed. make flat-timing on that run's exports gave setup +25.3 ps at SS and hold +5.1 ps at FF in every mode, the worst hold path inside the top, so every path across a slice boundary has at least +5.1 ps; make targets passed, with the slices' clock pins 237.4 to 244.0 ps at SS (spread 6.6 ps, mean 240.9 ps), the chains within 3% at both levels and SLVT 5.9% of the top's cells (runs/eco2/flat_targets_r9.txt).
 
@@ -144,6 +144,6 @@ utilization                        71.6%                           71.6% (71.58)
 Not run
 -------
 
-The clean `make signoff` of the release commit, which rebuilds both levels and both ECOs from an empty build folder (about six hours at twelve threads), and `signoff run signoff/fts_top_eco2.toml --release` have not run; runs r5 to r9 were built stage by stage on one build folder, and run r9's stages came from commits 9afe317 to 85e4672. The first stage's judgement of the router's violations (the ECO's own against those standing) has not been seen to fail on a bad input, since that takes a detailed route. The fix stage's slew check was seen to fail: make eco2-slew-check runs the fix stage with the driver's swap left out, and it stopped at 4 pins over their limit (runs/eco2/slew_check_r9.txt; the fault hook was added after run r9, so the fix stage of the release commit differs from run r9's by it). Sign-off's frozen, electrical and goals results above are of an incremental run, not of a clean one.
+The clean `make signoff` of the release commit, which rebuilds both levels and both ECOs from an empty build folder (about six hours at twelve threads), and `signoff run signoff/fts_top_eco2.toml --release` have not run; runs r5 to r9 were built stage by stage on one build folder, and run r9's stages came from commits 9afe317 to 85e4672. The first stage's judgement of the router's violations (the ECO's own against those standing) has not been seen to fail on a bad input, since that takes a detailed route. The fix stage's slew check was seen to fail: make eco2-slew-check runs the fix stage with the driver's swap left out, and it stopped at 4 pins over their limit (runs/eco2/slew_check_r9.txt; the fault hook was added after run r9, so the fix stage of the release commit differs from run r9's by it). Sign-off's results above, SIGNOFF PASS with --record among them, are of an incremental build, not of a clean one.
 
 A diagnostic detailed route of run r7's global-route database in a fresh session, with the wires of every net at u_ahb.cfg_max0[9] removed as well (not part of make), ended its passes with 2234, 275, 198, 145, 130, 131, 127, 127, 127, 127, 117, 116, 116, 112, 118, 112, 112, 523, 480, 479, 485, 479, 479, 274, 274, 949, 917, 917 violations and was stopped, so it did not converge either; attempt 4 found the cause above.
