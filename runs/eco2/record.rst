@@ -146,4 +146,4 @@ Not run
 
 The clean `make signoff` of the release commit, which rebuilds both levels and both ECOs from an empty build folder (about six hours at twelve threads), and `signoff run signoff/fts_top_eco2.toml --release` have not run; runs r5 to r9 were built stage by stage on one build folder, and run r9's stages came from commits 9afe317 to 85e4672. The first stage's judgement of the router's violations (the ECO's own against those standing) has not been seen to fail on a bad input, since that takes a detailed route. The fix stage's slew check was seen to fail: make eco2-slew-check runs the fix stage with the driver's swap left out, and it stopped at 4 pins over their limit (runs/eco2/slew_check_r9.txt; the fault hook was added after run r9, so the fix stage of the release commit differs from run r9's by it). Sign-off's results above, SIGNOFF PASS with --record among them, are of an incremental build, not of a clean one.
 
-A diagnostic detailed route of run r7's global-route database in a fresh session, with the wires of every net at u_ahb.cfg_max0[9] removed as well (not part of make), ended its passes with 2234, 275, 198, 145, 130, 131, 127, 127, 127, 127, 117, 116, 116, 112, 118, 112, 112, 523, 480, 479, 485, 479, 479, 274, 274, 949, 917, 917 violations and was stopped, so it did not converge either; attempt 4 found the cause above.
+A diagnostic detailed route of run r7's global-route database in an OpenROAD run of its own, with the wires of every net at u_ahb.cfg_max0[9] removed as well (not part of make), ended its passes with 2234, 275, 198, 145, 130, 131, 127, 127, 127, 127, 117, 116, 116, 112, 118, 112, 112, 523, 480, 479, 485, 479, 479, 274, 274, 949, 917, 917 violations and was stopped, so it did not converge either; attempt 4 found the cause above.

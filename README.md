@@ -77,7 +77,7 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 
 ## Open
 
-* Release 1.2 has no release commit yet. Run r9 was built stage by stage on one build folder with the stages of commits 9afe317 to 85e4672; its sign-off gave SIGNOFF PASS with --record (runs/eco2/fts_top_eco2_signoff_r9_record.txt), and the project's checks, flat timing and targets passed on it. The clean `make signoff` of one commit (about six hours at twelve threads, longer than a session's landing window), its --record and `signoff run signoff/fts_top_eco2.toml --release` have not run, so the fix of commit e1180f6 (the slices' clock-pin rows in make signoff's targets step) has not yet been seen in a clean run either.
+* Release 1.2 has no release commit yet. Run r9 was built stage by stage on one build folder with the stages of commits 9afe317 to 85e4672; its sign-off gave SIGNOFF PASS with --record (runs/eco2/fts_top_eco2_signoff_r9_record.txt), and the project's checks, flat timing and targets passed on it. The clean `make signoff` of one commit (about six hours at twelve threads), its --record and `signoff run signoff/fts_top_eco2.toml --release` have not run, so the fix of commit e1180f6 (the slices' clock-pin rows in make signoff's targets step) has not yet been seen in a clean run either.
 * The ECO stage's detailed route leaves 28 spacing violations between the clock trunk's wires (non-default rules) and the rails or wires beside them, on nets that it does not route; the stage lists them (runs/eco2/route_standing_r9.txt) and fails only on violations of its own. Sign-off's design rule check passed on the windows that it drew (265 of 1,323). The stage's judgement of those violations has not been seen to fail on a bad input; the fix stage's slew check has (make eco2-slew-check, runs/eco2/slew_check_r9.txt).
 * Two mutant survivors at the top, in release 1.0 and on the patched RTL. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
 * The detailed route of the top is not repeatable at twelve threads (runs r3 and r4: +14.8 and +15.4 ps of setup at SS on the flow's report).
