@@ -5,7 +5,6 @@ LEVELS := fts_slice fts_top
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
-include eco/eco2.mk
 include flow/views.mk
 include model/model.mk
 include scripts/checks.mk

@@ -75,14 +75,13 @@
       "+test=workload",
       "+test=sources",
       "+test=low_voqs",
-      "+test=latency",
-      "+test=sequence",
-      "+test=disable",
-      "+test=fabric_reset",
-      "+test=tap",
-      "+test=registers",
-      "+test=saturation",
-      "+test=mbist",
+      "+test=sequence,registers",
+      "+test=mbist,drained_write",
+      "+test=tap,link_mask",
+      "+test=disable,masked_disable",
+      "+test=fabric_reset,masked_reset",
+      "+test=latency,saturation,drained_poll,masked_not_ready",
+      "+test=all_masked,workload_masked",
       "+test=mbist_fault +mbist_fault=21"
     ]
   },

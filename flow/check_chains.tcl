@@ -177,9 +177,8 @@ dict for {name chain} $scan_flops {
 if {$missing > 0} {
   fail "$missing scan flops are in no chain"
 }
-# The top's own segments were stitched within one flop of each other. Release 1.2's ECO puts its
-# mask flops into the segments by placement within the 3% balance (architecture, section
-# "Release 1.2: links taken out of service"), so its check takes CHAIN_OWN_SPREAD_PCT = 3.
+# The top's own segments are stitched within one flop of each other. CHAIN_OWN_SPREAD_PCT allows a
+# spread in percent instead, for an ECO that adds flops to the segments by placement.
 set spread [expr {[tcl::mathfunc::max {*}$own_lengths] - [tcl::mathfunc::min {*}$own_lengths]}]
 if {[info exists ::env(CHAIN_OWN_SPREAD_PCT)] && $::env(CHAIN_OWN_SPREAD_PCT) ne ""} {
   set allowed [expr {$::env(CHAIN_OWN_SPREAD_PCT) / 100.0 * [tcl::mathfunc::max {*}$own_lengths]}]

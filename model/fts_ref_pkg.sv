@@ -220,6 +220,14 @@ package fts_ref_pkg;
     return cells;
   endfunction
 
+  // links that carry one command each per cycle: unmasked, ready and with a source behind each
+  function automatic int unsigned commands_per_cycle(logic [LINKS-1:0] mask, logic [LINKS-1:0] ready,
+                                                     int unsigned sources);
+    int unsigned links;
+    links = $countones(~mask & ready);
+    return links < sources ? links : sources;
+  endfunction
+
   function automatic string entry_text(entry_t entry);
     return $sformatf("credit %0d backlog %0d residue %0d enable %0d overflow %0d",
                      entry.credit, entry.backlog, entry.residue, entry.enable, entry.overflow);

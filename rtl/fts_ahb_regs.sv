@@ -21,6 +21,10 @@ module fts_ahb_regs
   input  logic [CRD_PORTS-1:0]   crd_event,
   input  logic [LINKS-1:0]       cmd_event,
 
+  // links taken out of service: the mask goes to the allocator, which forms the drained bits
+  output logic [LINKS-1:0]       link_mask,
+  input  logic [LINKS-1:0]       link_drained,
+
   output logic                   cfg_enable,
   output logic [MAX_W-1:0]       cfg_max0,
   output logic [MAX_W-1:0]       cfg_max1,
@@ -45,6 +49,8 @@ module fts_ahb_regs
   localparam logic [5:0] REG_ENQ_COUNT = 6'h08;
   localparam logic [5:0] REG_CRD_COUNT = 6'h09;
   localparam logic [5:0] REG_CMD_COUNT = 6'h0A;
+  localparam logic [5:0] REG_LINK_MASK = 6'h0B;
+  localparam logic [5:0] REG_LINK_DRAINED = 6'h0C;
 
   localparam logic [MAX_W-1:0] MAX_RESET = MAX_W'(12'h040);
   localparam logic [1:0] OP_READ = 2'd0;
@@ -71,6 +77,7 @@ module fts_ahb_regs
   logic enable_next;
   logic [MAX_W-1:0] max0_next;
   logic [MAX_W-1:0] max1_next;
+  logic [LINKS-1:0] link_mask_next;
   logic [VOQ_W-1:0] voq_sel_next;
   logic [ENTRY_W-1:0] voq_data_next;
   logic [3:0][31:0] read_value;
@@ -78,6 +85,7 @@ module fts_ahb_regs
   logic [1:0] read_word;
   logic response_ready;
   logic response_error;
+  logic link_mask_read;
 
   // address phase
   assign start = hsel && transfer && hready;
@@ -86,10 +94,10 @@ module fts_ahb_regs
     mapped = 1'b0;
     read_only = 1'b0;
     case (haddr)
-      REG_CTRL, REG_MAX0, REG_MAX1, REG_VOQ_SEL, REG_VOQ_DATA, REG_VOQ_CMD: begin
+      REG_CTRL, REG_MAX0, REG_MAX1, REG_VOQ_SEL, REG_VOQ_DATA, REG_VOQ_CMD, REG_LINK_MASK: begin
         mapped = 1'b1;
       end
-      REG_VOQ_STATUS, REG_ENQ_COUNT, REG_CRD_COUNT, REG_CMD_COUNT: begin
+      REG_VOQ_STATUS, REG_ENQ_COUNT, REG_CRD_COUNT, REG_CMD_COUNT, REG_LINK_DRAINED: begin
         mapped = 1'b1;
         read_only = 1'b1;
       end
@@ -133,6 +141,7 @@ module fts_ahb_regs
   assign max0_next = (write_phase && write_index == REG_MAX0) ? hwdata[MAX_W-1:0] : cfg_max0;
   assign max1_next = (write_phase && write_index == REG_MAX1) ? hwdata[MAX_W-1:0] : cfg_max1;
   assign voq_sel_next = (write_phase && write_index == REG_VOQ_SEL) ? hwdata[VOQ_W-1:0] : voq_sel;
+  assign link_mask_next = (write_phase && write_index == REG_LINK_MASK) ? hwdata[LINKS-1:0] : link_mask;
 
   // a software write to VOQ_DATA wins over a read result landing in the same cycle
   always_comb begin
@@ -167,6 +176,10 @@ module fts_ahb_regs
         read_value[REG_CRD_COUNT[1:0]] = crd_count;
         read_value[REG_CMD_COUNT[1:0]] = cmd_count;
       end
+      // the drained bits as the allocator forms them in the address phase
+      4'h3: begin
+        read_value[REG_LINK_DRAINED[1:0]] = 32'(link_drained);
+      end
       default: read_value = '0;
     endcase
   end
@@ -185,6 +198,7 @@ module fts_ahb_regs
       cfg_max1 <= MAX_RESET;
       voq_sel <= '0;
       voq_data <= '0;
+      link_mask <= '0;
       busy <= 1'b0;
       skip <= 1'b0;
       sw_request <= 1'b0;
@@ -193,12 +207,14 @@ module fts_ahb_regs
       write_index <= '0;
       read_lane <= '0;
       read_word <= '0;
+      link_mask_read <= 1'b0;
     end else begin
       cfg_enable <= enable_next;
       cfg_max0 <= max0_next;
       cfg_max1 <= max1_next;
       voq_sel <= voq_sel_next;
       voq_data <= voq_data_next;
+      link_mask <= link_mask_next;
       busy <= busy_next;
 
       // such a VOQ, or any VOQ once MBIST has run, completes at once without a slice
@@ -213,6 +229,10 @@ module fts_ahb_regs
       // unmapped offsets read as 0 anyway, so the read is qualified without the address decode
       read_lane <= (start && !hwrite && hsize == 3'b010) ? read_value : '0;
       read_word <= haddr[3:2];
+
+      // LINK_MASK is read from the register itself in the data phase, which holds the value
+      // that the address phase saw as next, so its lane needs no registers of its own
+      link_mask_read <= start && !hwrite && hsize == 3'b010 && haddr == REG_LINK_MASK;
     end
   end
 
@@ -233,7 +253,7 @@ module fts_ahb_regs
   assign sw_op = access_op;
   assign sw_voq = voq_sel;
   assign sw_wdata = voq_data;
-  assign hrdata = read_lane[read_word];
+  assign hrdata = read_lane[read_word] | (link_mask_read ? 32'(link_mask) : '0);
   assign hreadyout = response_ready && pin_enable;
   assign hresp = response_error && pin_enable;
 

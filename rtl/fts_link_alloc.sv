@@ -8,6 +8,9 @@ module fts_link_alloc
   input  logic                          rst_n,
   input  logic [SOURCES-1:0]            arrive,
   input  logic [LINKS-1:0]              link_credit,
+  // links taken out of service (LINK_MASK) and those of them that hold no command (LINK_DRAINED)
+  input  logic [LINKS-1:0]              link_mask,
+  output logic [LINKS-1:0]              link_drained,
   output logic [LINKS-1:0][SOURCES-1:0] grant,
   output logic [SOURCES-1:0]            taken
 );
@@ -77,9 +80,12 @@ module fts_link_alloc
   logic [SOURCES-1:0] served_tail;
   logic [SOURCES-1:0] window_next;
 
-  // links with buffer room, ranked from link 0
+  // links with buffer room and not masked, ranked from link 0
+  // A masked link is given no grant, so once its room count is full it stays full until the
+  // mask bit clears, and a drained bit read as 1 at any time is safe.
   for (genvar link = 0; link < LINKS; link++) begin : g_free
-    assign free[link] = room[link] != '0 || link_credit[link];
+    assign free[link] = (room[link] != '0 || link_credit[link]) && !link_mask[link];
+    assign link_drained[link] = link_mask[link] && room[link] == ROOM_W'(LINK_DEPTH);
     assign link_rank[link] = exactly(count_links(free & LINKS'((1 << link) - 1)));
   end
 

@@ -202,6 +202,8 @@ module fts_top
   logic [ENQ_PORTS-1:0] enq_event_seen;
   logic [CRD_PORTS-1:0] crd_event_seen;
   logic [LINKS-1:0] cmd_event_seen;
+  logic [LINKS-1:0] link_mask;
+  logic [LINKS-1:0] link_drained;
 
   // crossbar and links
   logic [LINKS-1:0] transport_valid;
@@ -455,6 +457,8 @@ module fts_top
     .enq_event  (enq_event_seen),
     .crd_event  (crd_event_seen),
     .cmd_event  (cmd_event_seen),
+    .link_mask  (link_mask),
+    .link_drained (link_drained),
     .cfg_enable (cfg_enable),
     .cfg_max0   (cfg_max0),
     .cfg_max1   (cfg_max1),
@@ -505,6 +509,8 @@ module fts_top
     .dsc_data    (dsc_data),
     .dsc_credit  (dsc_credit),
     .link_credit (lane_valid),
+    .link_mask   (link_mask),
+    .link_drained (link_drained),
     .link_valid  (transport_valid),
     .link_data   (transport_data)
   );

@@ -15,6 +15,8 @@ module fts_xbar
   output logic [SLICES*CONTEXTS-1:0]              dsc_credit,
 
   input  logic [LINKS-1:0]                        link_credit,
+  input  logic [LINKS-1:0]                        link_mask,
+  output logic [LINKS-1:0]                        link_drained,
   output logic [LINKS-1:0]                        link_valid,
   output logic [LINKS-1:0][CMD_W-1:0]             link_data
 );
@@ -63,6 +65,8 @@ module fts_xbar
     .rst_n       (rst_n),
     .arrive      (arrive),
     .link_credit (link_credit),
+    .link_mask   (link_mask),
+    .link_drained (link_drained),
     .grant       (grant),
     .taken       (taken)
   );

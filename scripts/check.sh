@@ -1,9 +1,8 @@
 #!/bin/bash
 # the checks that run on every landing; each step runs even when an earlier one failed
 # Three lanes run side by side within 15 cores: the top's bench with mutants at 6 threads,
-# the slice's layout through placement and the top's synthesis at 6, and at 3 the ECOs'
-# configurations, lint, the slice's bench, release 1.2's patched sources with their lint and
-# bench, then the checks on the slice's placement.
+# the slice's layout through placement and the top's synthesis at 6, and at 3 the released
+# top's configuration, lint, the slice's bench, then the checks on the slice's placement.
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p $logs
@@ -16,18 +15,13 @@ lane slice_place "make fts_slice-place SLICE_VIEWS_FROM=place" \
   top_synth "make fts_top-synth SLICE_VIEWS_FROM=place" \
   top_early "signoff run signoff/fts_top.toml --early build/fts_top/synth.v --out build/ci/fts_top.early -j 4"
 lane eco_config "signoff validate signoff/fts_top_eco1.toml" \
-  eco2_config "signoff validate signoff/fts_top_eco2.toml" \
   lint "bash scripts/lint.sh" \
   slice_function "signoff run signoff/fts_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_slice -j 3" \
-  eco2_sources "make eco2-sources" \
-  eco2_lint "make eco2-lint" \
-  eco2_function "signoff run signoff/fts_top_eco2.toml --only lock,design,bench --out build/ci/fts_top_eco2 -j 3" \
   after slice_place \
   floorplan "make check-floorplan NUM_CORES=3" \
   slice_early "signoff run signoff/fts_slice.toml --early build/fts_slice/5_place.odb --out build/ci/fts_slice.early -j 3" \
   slice_modes "make fts_slice-modes NUM_CORES=3"
-collect top_function slice_place top_synth top_early eco_config eco2_config lint slice_function eco2_sources eco2_lint \
-  eco2_function floorplan slice_early slice_modes
+collect top_function slice_place top_synth top_early eco_config lint slice_function floorplan slice_early slice_modes
 echo "check took $(( $(date +%s) - started )) s"
 
 summary check

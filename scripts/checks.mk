@@ -6,20 +6,16 @@ TOP_DIR ?= build/fts_top
 TOP_SIGNOFF ?= build/signoff/fts_top
 export TOP_DIR TOP_SIGNOFF
 
-# release of the top in TOP_DIR: 1.1 and 1.2 are the ECOs of eco/eco.mk and eco/eco2.mk
+# The targets script takes the slices' clock arrival that the clock swaps aim at, and the floors
+# of flat timing, on its command line, never from the environment, since an outer make (make
+# signoff) exports its own values to every make below it.
 top_is = $(filter $(abspath $(1)),$(abspath $(TOP_DIR)))
-top_release = $(if $(call top_is,$(ECO2_BUILD)),1.2,$(if $(call top_is,$(ECO_BUILD)),1.1,1.0))
+targets_slice_arrival = $(if $(call top_is,$(ECO_BUILD)),$(ECO_SLICE_ARRIVAL))
 
-# The targets script takes the slices' clock arrival of an ECO's top and the floors of flat
-# timing on its command line, never from the environment, since an outer make (make signoff)
-# exports its own values, empty for release 1.0's top, to every make below it.
-targets_slice_arrival = $(if $(filter 1.1 1.2,$(top_release)),$(ECO_SLICE_ARRIVAL))
-
-# flat setup at SS, and flat hold at FF inside a block and across a slice's boundary (ps)
-# Releases 1.0 and 1.1 keep release 1.0's flat figures (run r2), with +5 ps across a boundary.
-# Release 1.2 holds every path to the goals of its sign-off, +20 ps setup and +5 ps hold.
-targets_setup_floor = $(if $(filter 1.2,$(top_release)),20,15.4)
-targets_hold_floor = $(if $(filter 1.2,$(top_release)),5,1.7)
+# flat setup at SS, and flat hold at FF inside a block and across a slice's boundary (ps), as
+# the goals of the top's sign-off
+targets_setup_floor = 20
+targets_hold_floor = 5
 targets_boundary_hold_floor = 5
 
 xcheck:
@@ -47,6 +43,5 @@ TOP_CHAINS_LOG = $(or $(CHECKS_DIR),build/checks)/chains_$(notdir $(TOP_DIR)).lo
 check-top-chains:
 	@mkdir -p $(dir $(TOP_CHAINS_LOG))
 	@CHECK_DB=$(TOP_DIR)/final.odb CHAIN_REPORT=$(TOP_DIR)/scan_chains.txt SLICE_REPORT=build/fts_slice/scan_chains.txt \
-	  CHAIN_OWN_SPREAD_PCT=$(if $(filter 1.2,$(top_release)),3) \
 	  openroad -no_init -exit flow/check_chains.tcl > $(TOP_CHAINS_LOG) 2>&1; \
 	  status=$$?; tail -n 3 $(TOP_CHAINS_LOG); exit $$status

@@ -1,6 +1,6 @@
 #!/bin/bash
-# full rebuild to GDS, both ECOs of the top, and every check on the last; each step runs even
-# when an earlier one failed
+# full rebuild to GDS, the swaps of the routed top, and every check; each step runs even when an
+# earlier one failed
 # A stopped run resumes: make redoes only the stages whose inputs changed, and a sign-off run
 # that passed is not repeated while its level's final files, the database its ECO starts from
 # and the sources are unchanged.
@@ -13,12 +13,12 @@ source scripts/steps.sh
 SLICE_SIGNOFF_CORES=3
 TOP_SIGNOFF_CORES=12
 
-# The top is released as the functional ECO of eco/eco2.mk on release 1.1's top, itself the clock
-# ECO of eco/eco.mk. Sign-off, the project's checks and the hand-off views take the ECO's build
-# folder and signoff/fts_top_eco2.toml.
-TOP=build/fts_top_eco2
-TOP_CONFIG=fts_top_eco2
-RELEASE=build/release_eco2
+# The top is released after the clock and setup swaps of eco/eco.mk on its routed database.
+# Sign-off, the project's checks and the hand-off views take their build folder and
+# signoff/fts_top_eco1.toml.
+TOP=build/fts_top_eco1
+TOP_CONFIG=fts_top_eco1
+RELEASE=build/release_eco1
 
 # digest of what a configuration's sign-off judges: its level's final files, the database an ECO
 # starts from, and every tracked source but the records
@@ -47,8 +47,8 @@ signoff_level() {
 # slice layout and its views
 step slice_layout make -j 1 fts_slice-final
 
-# the top's layout and both ECOs beside the slice's sign-off
-spawn top_layout bash -c "make -j 1 fts_top-final && make -j 1 eco1-release && make -j 1 eco2-release"
+# the top's layout and its swaps beside the slice's sign-off
+spawn top_layout bash -c "make -j 1 fts_top-final && make -j 1 eco1-release"
 spawn slice_signoff signoff_level fts_slice build/fts_slice $SLICE_SIGNOFF_CORES
 collect top_layout slice_signoff
 

@@ -1,6 +1,6 @@
-# Release 1.1 of fts_top: the clock ECO of eco/eco.mk on release 1.0's routed database.
+# The released top: the top's routed database after the clock and setup swaps of eco/eco.mk.
 # Modes, macros, power sources and the project's faults are those of signoff/fts_top.toml; the
-# faults' checks take the ECO's build folder.
+# faults' checks take the swaps' build folder.
 include = "signoff/fts_top.limits.toml"
 design = "design.json"
 patience = 8
@@ -10,17 +10,16 @@ synth = "build/fts_top/synth.v"
 odb = "build/fts_top_eco1/final.odb"
 gds = "build/fts_top_eco1/final.gds"
 
-# The clock ECO (eco/clock_eco.tcl) swaps the threshold-voltage flavour of a few clock
-# buffers of release 1.0's routed top, and its setup step (eco/setup_eco.tcl) that of a few
-# data cells on the worst setup paths; each cell keeps its size, footprint, pins and place, so
-# that no cell moves and no wire changes.
+# The clock swaps (eco/clock_eco.tcl) change the threshold-voltage flavour of a few clock
+# buffers of the routed top, and the setup swaps (eco/setup_eco.tcl) that of a few data cells
+# on the worst setup paths; each cell keeps its size, footprint, pins and place, so that no
+# cell moves and no wire changes.
 [frozen]
 start = "build/fts_top/final.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a clock ECO on release 1.0's routed database: clock buffers, and data cells on the worst setup paths, change threshold-voltage flavour, and nothing else may change"
+reason = "the swaps run on the routed top: clock buffers, and data cells on the worst setup paths, change threshold-voltage flavour, and nothing else may change"
 
-# targets of the ECO that sign-off measures; the others are in scripts/sim/targets.tcl
-# port skew at most 40 ps (release 1.0: 50.6 ps)
+# targets that sign-off measures; the others are in scripts/sim/targets.tcl
 [[goal]]
 figure = "port_skew_ns"
 max = 0.040
@@ -30,14 +29,19 @@ max = 0.040
 figure = "clock_slew_ps"
 max = 57.565
 
-# setup at SS and hold at FF no worse than release 1.0's +15.442 ps and +4.680 ps
+# setup at SS and hold at FF at least the goals of release 1.2
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.015442
+min = 0.020
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.00468
+min = 0.005
+
+# seven commands per cycle with one link masked and every other link ready
+[[goal]]
+figure = "bench_commands_per_cycle_masked"
+min = 7.0
 
 [[mode]]
 name = "func"

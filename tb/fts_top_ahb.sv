@@ -59,8 +59,13 @@ module fts_top_ahb (
   logic check_reset;
   int completed_okay;
   int completed_error;
+  logic resting;
 
-  initial begin
+  initial
+    start();
+
+  function automatic void start();
+    resting = 1'b0;
     pending.delete();
     address_phase = '0;
     data_phase = '0;
@@ -95,7 +100,7 @@ module fts_top_ahb (
     hburst = 3'b000;
     hprot = 4'b0011;
     hwdata = '0;
-  end
+  endfunction
 
   assign hready = hreadyout && !hold_ready_low;
 
@@ -120,7 +125,7 @@ module fts_top_ahb (
   endfunction
 
   // bus engine, sampled just before each rising edge
-  always @(posedge strobe) begin
+  always @(posedge strobe) if (!resting) begin
     cycle++;
     if (!fabric_rst_n) begin
       if (check_reset && (hreadyout || hresp))

@@ -15,23 +15,48 @@ module fts_top_tap (
   logic sample;
   int edges;
 
+  // tck stops after a falling edge while hold is set
+  logic hold;
+  logic parked;
+
   initial begin
+    hold = 1'b0;
+    parked = 1'b0;
+    start();
+    forever begin
+      #3.217;
+      while (!hold) begin
+        #9.999 sample = 1'b1;
+        #0.001 tck = 1'b1;
+        #10.0;
+        tck = 1'b0;
+        sample = 1'b0;
+      end
+      parked = 1'b1;
+      wait (!hold);
+      parked = 1'b0;
+    end
+  end
+
+  function automatic void start();
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
     trst_n = 1'b1;
     sample = 1'b0;
     edges = 0;
+  endfunction
 
-    #3.217;
-    forever begin
-      #9.999 sample = 1'b1;
-      #0.001 tck = 1'b1;
-      #10.0;
-      tck = 1'b0;
-      sample = 1'b0;
-    end
-  end
+  task automatic pause();
+    hold = 1'b1;
+    wait (parked);
+  endtask
+
+  // pins as at time 0, and tck from its first period again
+  function automatic void resume();
+    start();
+    hold = 1'b0;
+  endfunction
 
   always @(posedge tck)
     edges++;

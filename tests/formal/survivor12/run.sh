@@ -1,7 +1,7 @@
 #!/bin/bash
 # survivor 12 of the top's mutants: the proof that the mutant never changes what slice 1 takes
 # from its credit port, with its own checks (two faults that must fail, two covers that must be
-# reached); run from the project's root after make eco2-sources
+# reached); run from the project's root
 set -u
 here=tests/formal/survivor12
 out=${SURVIVOR12_OUT:-build/formal/survivor12}
