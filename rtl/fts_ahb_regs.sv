@@ -86,6 +86,9 @@ module fts_ahb_regs
   logic response_ready;
   logic response_error;
   logic link_mask_read;
+  logic in_reset;
+  logic data_phase;
+  logic stale;
 
   // address phase
   assign start = hsel && transfer && hready;
@@ -236,6 +239,21 @@ module fts_ahb_regs
     end
   end
 
+  // A data phase that meets a fabric reset
+  // The master may take an address phase in reset whenever the bus's hready is high, and a data
+  // phase in progress when the reset asserts waits through it, since hreadyout is low. Neither can
+  // take effect, so such a data phase is marked stale and answered with ERROR once the response
+  // flops leave reset. These two flops follow the bus, not the reset: a data phase is open from an
+  // address phase until an edge with hready high, which closes it, and at which no data phase of
+  // this slave can be open otherwise. They therefore hold their value through a reset, and are
+  // known from the first edge with hready high after power-up.
+  assign in_reset = !pin_rst_n;
+
+  always_ff @(posedge clk) begin
+    data_phase <= start || (data_phase && !hready);
+    stale <= (start && in_reset) || (data_phase && !hready && (stale || in_reset));
+  end
+
   // response flops gate the pins, so they clear at the first edge of a reset
   // ERROR takes two cycles, the first with hreadyout low
   always_ff @(posedge clk) begin
@@ -244,6 +262,9 @@ module fts_ahb_regs
       response_error <= 1'b0;
     end else if (!response_ready && response_error) begin
       response_ready <= 1'b1;
+    end else if (stale && !response_error) begin
+      response_ready <= 1'b0;
+      response_error <= 1'b1;
     end else begin
       response_ready <= !error;
       response_error <= error;

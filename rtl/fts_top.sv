@@ -117,6 +117,7 @@ module fts_top
   logic slice_rst_n;
   logic settled;
   logic pin_rst_n;
+  logic pin_enable;
   logic open;
 
   // ports
@@ -273,9 +274,13 @@ module fts_top
       open <= settled && clear_done_seen == '1 && !bist_used;
   end
 
-  // the flops that gate pins clear at the first edge of a reset, an edge ahead of the rest of the top,
-  // so that each gated pin needs the raw reset at one AND alone
+  // the flops that gate pins clear at the first edge of a reset, an edge ahead of the rest of the top
   assign pin_rst_n = top_rst_n && sync_rst_n;
+
+  // The pins are gated by the raw reset, which pulls them low as it asserts, and by the synchronizer's
+  // output, which asserts with it and holds them low until the gating flops have cleared, however
+  // short the pulse
+  assign pin_enable = fabric_rst_n && sync_rst_n;
 
   // pins
   assign enq_valid = {enq3_valid, enq2_valid, enq1_valid, enq0_valid};
@@ -323,7 +328,7 @@ module fts_top
       .rst_n       (top_rst_n),
       .pin_rst_n   (pin_rst_n),
       .open        (open),
-      .pin_enable  (fabric_rst_n),
+      .pin_enable  (pin_enable),
       .valid       (enq_valid[port]),
       .ready       (enq_ready[port]),
       .voq         (enq_voq[port]),
@@ -347,7 +352,7 @@ module fts_top
       .rst_n       (top_rst_n),
       .pin_rst_n   (pin_rst_n),
       .open        (open),
-      .pin_enable  (fabric_rst_n),
+      .pin_enable  (pin_enable),
       .valid       (crd_valid[port]),
       .ready       (crd_ready[port]),
       .voq         (crd_voq[port]),
@@ -443,7 +448,7 @@ module fts_top
     .clk        (fabric_clk),
     .rst_n      (top_rst_n),
     .pin_rst_n  (pin_rst_n),
-    .pin_enable (fabric_rst_n),
+    .pin_enable (pin_enable),
     .hsel       (hsel),
     .haddr      (haddr[7:2]),
     .transfer   (htrans[1]),
@@ -524,7 +529,7 @@ module fts_top
       .rst_n      (top_rst_n),
       .pin_rst_n  (pin_rst_n),
       .open       (open),
-      .pin_enable (fabric_rst_n),
+      .pin_enable (pin_enable),
       .in_valid   (transport_valid[link]),
       .in_data    (transport_data[link]),
       .cmd_valid  (cmd_valid[link]),

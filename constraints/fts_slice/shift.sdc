@@ -4,7 +4,9 @@ source $here/common.sdc
 
 # shift mode moves the chains through the scan inputs of the flops
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so that its tree to every scan enable is timed against its 40% budget below;
+# the functional paths that this times as well at 10 ns are the func mode's at 1.111 ns
 
 set shift [at_mean_arrival scan_clk]
 

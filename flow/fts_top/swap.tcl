@@ -19,7 +19,9 @@ foreach corner $corners {
 # is. The last setup misses go to faster flavours and the last hold misses to slower ones,
 # and a swap that costs the other check its margin is taken back.
 set setup_target 12
-set hold_target 4
+
+# the release holds +5 ps of hold at FF, and sign-off's extraction has read up to a ps either way
+set hold_target 6
 set flavours {SL L R}
 
 proc flavour_of {master} {
