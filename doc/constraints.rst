@@ -6,13 +6,13 @@ Both levels are timed on fabric_clk at 1,111 ps in functional, at-speed capture 
 Modes and files
 ---------------
 
-Each level has one SDC per mode, which creates the mode's clock, sets its case analysis and sources the pieces that the modes share.
+Each level has one SDC per mode, which creates the mode's clock, sets its case analysis and sources the pieces that the modes share. The table gives the values that each mode holds by case analysis.
 
 =======  =========  =======  ==========================  ==========================================
 Mode     test_mode  scan_en  Clocks                      Files
 =======  =========  =======  ==========================  ==========================================
 func     0          0        fabric_clk, tck (top)       func.sdc
-shift    1          1        scan_clk, tck (top)         shift.sdc
+shift    1          free     scan_clk, tck (top)         shift.sdc
 capture  1          0        fabric_clk, tck (top)       capture.sdc
 mbist    0          0        fabric_clk, tck (top)       mbist.sdc
 =======  =========  =======  ==========================  ==========================================
@@ -29,6 +29,8 @@ fts_top/crossings.sdc    bounds on both resets and on the paths between tck and 
 flow.sdc (each level)    the physical flow's constraints (see `Flow`_)
 fts_slice/abstract.sdc   the constraints under which the slice's timing views are written
 =======================  ==========================================================================
+
+In shift mode scan_en is left free at both levels. It takes the 40% input budget of every port in shift, 4,000 ps of the 10,000 ps scan_clk, so its tree to every scan enable pin is timed in shift. The functional paths that shift then times as well, at 10,000 ps, are timed at 1,111 ps in func.
 
 In shift mode the top also holds fabric_rst_n at 1. The tester keeps the fabric reset released while the chains shift, and the gates that pull ready, valid and hreadyout low with the reset would otherwise be held to the 1 ns reset bound less their 4 ns output budget.
 
@@ -98,12 +100,15 @@ These budgets are the slice's [[timing.port]] entries in signoff/fts_slice.toml,
 Exceptions
 ----------
 
-No multicycle path, no false path within one clock, no clock group and no disabled arc is used.
+No multicycle path, no clock group and no disabled arc is used, and no path is cut but those in the table.
 
 ====================================================  ===========  =======================================================================================
 Exception                                             Where        Reason
 ====================================================  ===========  =======================================================================================
-test_mode and scan_en held                            both levels  they define the mode
+test_mode held                                        both levels  it defines the mode
+scan_en held at 0 in func, capture and mbist          both levels  it defines the mode
+test_mode held at 0                                   flow.sdc     it is constant in every mode, so it only selects which reset the flow repairs
+scan_en setup not checked                             flow.sdc     scan_en switches only in shift, at 10,000 ps, and its hold check is kept so that repair sees the shift paths
 fabric_rst_n held at 1                                top, shift   the tester keeps the fabric reset released while the chains shift
 1,000 ps from fabric_rst_n, no hold check             top          asynchronous assertion and synchronized release
 1,000 ps from trst_n, no hold check                   top          the TAP is cleared asynchronously
@@ -111,12 +116,12 @@ fabric_rst_n held at 1                                top, shift   the tester ke
 1,000 ps from the fabric clock to tck, no hold check  top          done crosses through a two-flop synchronizer and the fail bits are held while it is set
 ====================================================  ===========  =======================================================================================
 
-All bounds use -ignore_clock_latency. The fabric reset's bound covers the clears of the reset synchronizers in both domains, the reset pipeline behind the test-mode bypass in capture mode, and the gates that pull enqN_ready, crdN_ready, cmdN_valid and hreadyout low as the reset asserts. On those combinational paths the port's output budget is taken from the 1,000 ps, which leaves 600 ps for enqN_ready, 400 ps for crdN_ready, 550 ps for cmdN_valid and 500 ps for hreadyout. fabric_rst_n and trst_n have no input delay, so check_setup lists them as inputs without one, and they are timed by their bounds alone.
+All bounds use -ignore_clock_latency. The fabric reset's bound covers the clears of the reset synchronizers in both domains, the reset pipeline behind the test-mode bypass in capture mode, and the gates that pull enqN_ready, crdN_ready, cmdN_valid, hreadyout and hresp low as the reset asserts, both from the pin and through the clear of the reset synchronizer. On those combinational paths the port's output budget is taken from the 1,000 ps, which leaves 600 ps for enqN_ready, 400 ps for crdN_ready, 550 ps for cmdN_valid and 500 ps for hreadyout and hresp. fabric_rst_n and trst_n have no input delay, so check_setup lists them as inputs without one, and they are timed by their bounds alone.
 
 Flow
 ----
 
-flow.sdc holds the functional constraints of its level without case analysis on scan_en and test_mode, so that placement, the clock tree and repair also see the shift and test paths, shift hold included. The flow reads it by the path in FLOW_SDC. ORFS copies the file into its results before reading it, so flow.sdc sources nothing from the project and repeats the lines of the mode files. The first create_clock gives the 1,111 ps that ORFS takes as the synthesis period.
+flow.sdc holds the functional constraints of its level with test_mode at 0 and no case analysis on scan_en, and cuts the setup checks from scan_en (see `Exceptions`_). Placement, the clock tree and repair therefore also see the shift paths, shift hold included. The flow reads it by the path in FLOW_SDC. ORFS copies the file into its results before reading it, so flow.sdc sources nothing from the project and repeats the lines of the mode files. The first create_clock gives the 1,111 ps that ORFS takes as the synthesis period.
 
 Before the clock tree, at_mean_arrival gives the plain -clock, and the port delays count from the ideal clock edge. After the tree the flow sets ::clock_tree_built to 1 and sources flow.sdc again, ahead of timing repair. The port delays then count from the register nearest the mean clock arrival at every corner, as at sign-off.
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below was shown with a concrete failing case, and the plan was changed as given. A second reading of the plan and the requirements added findings S1 to S6, and the first top placement added S7. Findings E1 to E5 belong to release 1.2, which adds LINK_MASK and LINK_DRAINED to the routed top of release 1.1 by a functional ECO. The last column names the bench run, model or flow run that covers the finding. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below was shown with a concrete failing case, and the plan was changed as given. A second reading of the plan and the requirements added findings S1 to S6, and the first top placement added S7. Findings E1 to E5 concern LINK_MASK and LINK_DRAINED. E4 and E5 apply to the functional ECO of the routed top, which is kept in the tree outside the build. The last column names the bench run, model or flow run that covers the finding. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +43,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - One sequence number per slice, shared by both contexts and given in pick order.
      - slice bench, test=order; sequence and residue chain checks on every burst in both benches; credit message model
    * - R7
-     - Ports without an asynchronous reset complete handshakes during reset, and AHB-Lite answers OKAY and loses a write in the first cycle after reset.
+     - Ports without an asynchronous reset complete handshakes during reset or just after a reset pulse shorter than a period, and AHB-Lite loses a write in the first cycle after reset, or answers OKAY after a reset to a transfer that met it and drops the write.
      - high
-     - Ready and valid at the pins are gated by the raw reset and held low until the logic behind them is out of reset. AHB-Lite completes no transfer in reset.
-     - top bench, test=fabric_reset and test=tap (each reset alone in mid-traffic, an access on every port in the first cycle after); slice bench, test=reset
+     - Ready and valid at the pins, hreadyout and hresp are gated by the raw reset and by the reset synchronizer's output, and held low until the logic behind them is out of reset, a pulse shorter than a period included. An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after it and changes nothing.
+     - top bench, test=fabric_reset and test=tap (each reset alone in mid-traffic, an access on every port in the first cycle after), test=reset_pulse (a pulse between two edges with reports, grants and held commands at the pins) and test=ahb_reset (a write and a read addressed in reset, after its release and with the data phase in progress as it asserts); slice bench, test=reset
    * - R8
      - A checkerboard bump map on a 50 um pitch gives 2.3 to 3.1% of static drop at the top with stock straps.
      - high

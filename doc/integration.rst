@@ -135,14 +135,18 @@ fabric_rst_n  south, 241.068  asserts asynchronously, released through two flops
 trst_n        north, 415.932  resets the TAP asynchronously, no effect on the fabric side but to stop a running MBIST
 ============  ==============  =======================================================================================
 
-While fabric_rst_n is low, enqN_ready, crdN_ready and cmdN_valid are low and hreadyout is low, pulled down by gates on the raw reset as it asserts. After its release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period still holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run r4 the fabric reset meets its bound of 1,000 ps with 111.7 ps to spare at SS (to crd3_ready), and trst_n meets recovery with 655.0 ps at SS (make doc-figures on run r4, as on run r2).
+enqN_ready, crdN_ready, cmdN_valid, hreadyout and hresp are gated by the raw reset and by the reset synchronizer's output, which asserts with it. They fall as fabric_rst_n asserts and stay low, however short the pulse, until the flops behind them have cleared and the logic has left reset. After the release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period is a full fabric reset and holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run r4 the fabric reset meets its bound of 1,000 ps with 111.7 ps to spare at SS (to crd3_ready), and trst_n meets recovery with 655.0 ps at SS (make doc-figures on run r4, as on run r2).
+
+An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after it and changes nothing, so software repeats a write that gets it, a LINK_MASK write for example.
+
+At power-up the bus's hready at the block must be high at one rising edge at least while fabric_rst_n is low, so that the block knows that no data phase is open (Interface, section Resets). A bus with other slaves or a default slave does so in its own reset. With the block alone on the bus, hready is driven high while the bus is reset.
 
 In scan test, test_mode bypasses the fabric reset synchronizer, so the chip's test controller must drive fabric_rst_n as the test description asks (Test, section Modes).
 
 Links out of service
 --------------------
 
-Added in release 1.2. Chip software takes a fabric link out of service, for retraining or maintenance of the link, through LINK_MASK and LINK_DRAINED (Interface, section Links out of service), with no fabric reset and no burst left behind. The link must still accept commands when it is masked.
+Chip software takes a fabric link out of service, for retraining or maintenance of the link, through LINK_MASK and LINK_DRAINED (Interface, section Links out of service), with no fabric reset and no burst left behind. The link must still accept commands when it is masked.
 
 To take link N out of service:
 
@@ -157,7 +161,7 @@ To return link N to service:
 
 At least one link must stay unmasked while software issues VOQ writes or disables, because with every link masked such an access stays busy until a link is unmasked (Interface, section Indirect VOQ access). The throughput with links masked is given in the specification, section Links out of service.
 
-A link that stops accepting with commands in its buffer, because its partner failed, cannot be drained by the mask and still needs the fabric reset, as in release 1.1 (Specification, section Links out of service). The fabric reset clears LINK_MASK, so software masks a link that is still out of service again before it sets CTRL.ENABLE.
+A link that stops accepting with commands in its buffer, because its partner failed, cannot be drained by the mask and still needs the fabric reset (Specification, section Links out of service). The fabric reset clears LINK_MASK, so software masks a link that is still out of service again before it sets CTRL.ENABLE.
 
 Port budgets
 ------------

@@ -62,16 +62,18 @@ source    [10:7]   slice number x 2 + context
 sequence  [6:0]    per-slice sequence number, modulo 128
 ========  =======  =====================================
 
-Each slice numbers its bursts in pick order, shared by both contexts, context 0 first within a cycle. Empty picks take no number. The far end restores each slice's order by this number, because two bursts of one VOQ can leave on different links.
+At 1,280 VOQs per slice, voq is [45:32] and every field below it moves down one bit, so sequence is [5:0].
 
-At any time, the bursts of one slice that have been issued and not yet accepted at a command port span at most 127 consecutive sequence numbers (63 at 1,280 VOQs per slice), counted from the oldest to the newest inclusive. A slice stops picking while its next number would be 127 (63) ahead of its oldest outstanding burst. No two outstanding bursts of one slice therefore carry the same number.
+Each slice numbers its bursts in pick order, shared by both contexts, context 0 first within a cycle, and numbers from 0 after every fabric reset. Empty picks take no number. The far end restores each slice's order by this number, because two bursts of one VOQ can leave on different links.
+
+At any time, the bursts of one slice that have been issued and not yet accepted at a command port span at most 127 consecutive sequence numbers (63 at 1,280 VOQs per slice), counted from the oldest to the newest inclusive. A slice stops picking once its next number is 118 or more (54) ahead of its oldest outstanding burst, which leaves room for the picks already in its pipeline. No two outstanding bursts of one slice therefore carry the same number.
 
 Scheduling
 ~~~~~~~~~~
 
-While CTRL.ENABLE is 1, every slice picks with two contexts. Context 0 uses MAX0 as its maximum and context 1 uses MAX1. A context whose maximum is 0 does not pick. Each context serves the eligible VOQs of its slice round robin. Every eligible VOQ is picked within a bounded number of cycles whatever the other traffic, including a stream of reports or grants to that VOQ. A VOQ can be picked in consecutive cycles, by either context.
+While CTRL.ENABLE is 1, every slice picks with two contexts. Context 0 uses MAX0 as its maximum and context 1 uses MAX1. A context whose maximum is 0 does not pick. Each context serves the eligible VOQs of its slice round robin. Every eligible VOQ is picked within a bounded number of cycles whatever the other traffic, including a stream of reports or grants to that VOQ. One context never picks from the state macro that it picked in the previous cycle, so a lone eligible VOQ with no update on its macro is picked in every cycle by the two contexts in turn, and in every second cycle by one context alone.
 
-A slice makes two picks per cycle while it has enough eligible VOQs in different state macros (local VOQ l is in state macro l mod 4) and room in its descriptor queues. The eight command ports together carry eight commands per cycle when every link is ready and unmasked and at least eight contexts have descriptors. The throughput with masked links is given in the specification, section Links out of service. A credit grant accepted at a crd port for an otherwise idle, enabled VOQ with backlog produces its burst command at a cmd port within 20 cycles when nothing contends and every link is unmasked.
+A slice makes two picks per cycle while it has enough eligible VOQs in different state macros (local VOQ l is in state macro l mod 4) and room in its descriptor queues. The eight command ports together carry eight commands per cycle when every link is ready and unmasked and at least eight contexts have descriptors. The throughput with masked links is given in the specification, section Links out of service. A credit grant accepted at a crd port for an otherwise idle, enabled VOQ with backlog produces its burst command at a cmd port within 20 cycles, counted from the rising edge that takes the grant to the rising edge that takes the command, when nothing contends and every link is ready and unmasked.
 
 fts_top ports
 -------------
@@ -139,7 +141,7 @@ The registers sit at the word offsets below within the slave's address space, de
 ======  ============  ====  =====  ==============================================================
 Offset  Name          Type  Reset  Description
 ======  ============  ====  =====  ==============================================================
-0x00    CTRL          RW    0      bit 0 ENABLE: the slices pick while it is 1
+0x00    CTRL          RW    0      bit 0 ENABLE: the slices pick while it is 1. It may change at any time. Clearing it stops new picks, and bursts already picked still leave.
 0x04    MAX0          RW    0x040  bits [9:0]: context 0 maximum in words
 0x08    MAX1          RW    0x040  bits [9:0]: context 1 maximum in words
 0x10    VOQ_SEL       RW    0      bits [12:0]: VOQ of the indirect access (see `Sizing`_)
@@ -153,7 +155,7 @@ Offset  Name          Type  Reset  Description
 0x30    LINK_DRAINED  RO    0      bits [7:0]: link N is masked and holds no command
 ======  ============  ====  =====  ==============================================================
 
-Unused bits read as 0 and are ignored on write. VOQ_CMD reads as 0. Every register is reset by the fabric reset. The counters show pin transfers three cycles after they happen. LINK_MASK and LINK_DRAINED were added in release 1.2.
+Unused bits read as 0 and are ignored on write. VOQ_CMD reads as 0. Every register is reset by the fabric reset. A counter read counts the transfers taken at least four rising edges before the edge that ends the read's address phase.
 
 Indirect VOQ access
 ~~~~~~~~~~~~~~~~~~~
@@ -167,16 +169,16 @@ VOQ_CMD[1:0]  Access   Effect
 3             disable  the enable bit of VOQ_SEL is cleared, the rest is kept
 ============  =======  ======================================================
 
-A write to VOQ_CMD sets BUSY in the cycle after its data phase. The access takes the VOQ's state macro slot like any update. Operations on that VOQ that were applied before it are seen by it, and those after it see its result. A read or enable completes once applied. A write or disable completes once applied and once every burst that its slice issued before it has been accepted at a command port. BUSY then clears, and for a read VOQ_DATA holds the entry. A disable therefore guarantees that no burst of that VOQ appears at a command port after BUSY is seen clear. Note that a write or disable stays busy for as long as the links hold that slice's earlier bursts, and that includes bursts waiting behind masked links or a link that is not ready. With every link masked, a write or disable completes only after a link is unmasked (see the integration chapter, section Links out of service).
+A write to VOQ_CMD sets BUSY at the end of its data phase, and a VOQ_STATUS read whose address phase is that data phase already returns BUSY 1. The access uses VOQ_SEL and VOQ_DATA as they stand at its VOQ_CMD write. VOQ_DATA written while a read is busy may hold either value after the read. The access takes the VOQ's state macro slot like any update. Operations on that VOQ that were applied before it are seen by it, and those after it see its result. A read or enable completes once applied. A write or disable completes once applied and once every burst that its slice issued before it has been accepted at a command port. BUSY then clears, and for a read VOQ_DATA holds the entry. A disable therefore guarantees that no burst of that VOQ appears at a command port after BUSY is seen clear. Note that a write or disable stays busy for as long as the links hold that slice's earlier bursts, and that includes bursts waiting behind masked links or a link that is not ready. With every link masked, a write or disable completes only after a link is unmasked (see the integration chapter, section Links out of service).
 
 A disabled VOQ keeps its credit, backlog and open cell. When it is enabled again, its next burst starts at the kept residue.
 
-An indirect access to a VOQ number of 8 x SLICE_VOQS or above, or any indirect access after an MBIST run and before the next fabric reset, completes in the next cycle without reaching a slice, and a read returns 0.
+An indirect access to a VOQ number of 8 x SLICE_VOQS or above, or any indirect access from the start of an MBIST run until the next fabric reset, completes in the next cycle without reaching a slice, and a read returns 0.
 
 Links out of service
 ~~~~~~~~~~~~~~~~~~~~
 
-Added in release 1.2. LINK_MASK takes fabric links out of service and LINK_DRAINED shows when a masked link has emptied. The procedure that uses them is given in the integration chapter, section Links out of service.
+LINK_MASK takes fabric links out of service and LINK_DRAINED shows when a masked link has emptied. The procedure that uses them is given in the integration chapter, section Links out of service.
 
 LINK_MASK loads at the end of the write's data phase. Counting that data phase as cycle 0, the crossbar gives a masked link no new command from cycle 1 on, and a link whose bit was cleared can take commands again from cycle 1. Commands that link N took in cycle 0 or earlier still reach its buffer and leave on cmdN under the valid/ready rule. A read of LINK_MASK whose address phase is the write's data phase returns the new value, as for every RW register.
 
@@ -189,7 +191,16 @@ Transfers
 
 The slave has zero wait states. A transfer is started by an address phase with hsel, htrans[1] and hready high. Reads return data in the data phase. A write takes effect at the end of its data phase, and a read in the next address phase sees it.
 
-The response is ERROR for an unmapped offset, a write to a read-only register, a size other than a word, and a write to VOQ_CMD while BUSY is set. An ERROR takes two cycles, the first with hreadyout low, both with hresp high, and changes nothing. An OKAY response has hreadyout high and hresp low. IDLE and BUSY transfer types get OKAY with zero wait states.
+The response is ERROR for:
+
+* an unmapped offset,
+* a write to a read-only register,
+* a size other than a word,
+* a write to VOQ_CMD while BUSY is set,
+* a VOQ_CMD write whose address phase is the previous VOQ_CMD write's data phase,
+* a transfer whose data phase meets a fabric reset (see `Resets`_).
+
+An ERROR takes two cycles, the first with hreadyout low, both with hresp high, and changes nothing. An OKAY response has hreadyout high and hresp low. IDLE and BUSY transfer types get OKAY with zero wait states.
 
 Test access port
 ----------------
@@ -228,11 +239,11 @@ Macros 0 to 3 of a slice are its state macros and 4 and 5 its descriptor macros.
 MBIST
 ~~~~~
 
-A run tests all 48 macros at once at fabric_clk speed with March C-, with solid and checkerboard backgrounds, and with a write-mask step. It is started and read only through the TAP.
+A run tests all 48 macros at once at fabric_clk speed with March C-, with solid and checkerboard backgrounds, and with a write-mask step. It is started and read only through the TAP. A run is started only once CTRL.ENABLE is 0 and the commands have drained (every cmdN_valid low), because it discards the commands still held at the links.
 
 1. Update-DR of MBIST_CTRL with START going from 0 to 1 clears DONE, ABORTED and FAIL and sets BUSY.
 2. The controller starts when it sees START rise, after a low START has been seen since the last fabric reset. A START held high across a fabric reset therefore starts nothing.
-3. While the run lasts, traffic stops: every enq, crd and cmd port shows ready or valid low, and macro contents are lost.
+3. While the run lasts, enqN_ready, crdN_ready and cmdN_valid are low, and macro contents are lost.
 4. At the end, DONE and FAIL are copied into MBIST_STATUS and BUSY clears. A run of the controller takes fewer than 4,000 fabric_clk cycles.
 
 From the first run on, the enqueue and credit ports stay not ready and the command ports idle until the next fabric reset, which clears the state macros. A fabric reset during a run aborts it: ABORTED is set, BUSY clears, and the controller does not restart until START falls and rises again. A TAP reset clears START, which stops a run without setting DONE. An Update-DR of MBIST_CTRL that sets START to 0 also stops a run. In both cases BUSY clears and DONE stays 0. A fabric reset that asserts while START is 1 after a run has finished sets ABORTED and keeps DONE and FAIL. trst_n clears MBIST_STATUS, while Test-Logic-Reset entered through tms keeps DONE, ABORTED and FAIL.
@@ -240,15 +251,21 @@ From the first run on, the enqueue and credit ports stay not ready and the comma
 Resets
 ------
 
-fabric_rst_n asserts asynchronously. Its release is synchronized to fabric_clk by two flops and then pipelined to the slices. test_mode bypasses the synchronizer.
+fabric_rst_n asserts asynchronously, and its release is synchronized to fabric_clk by two flops. The synchronizer's output therefore asserts with fabric_rst_n and is released at the second rising edge after it, or is fabric_rst_n itself in test_mode. It is pipelined to the top logic and the slices.
 
-While fabric_rst_n is low, and until the logic behind each port has left reset:
+enqN_ready, crdN_ready, cmdN_valid, hreadyout and hresp are gated by fabric_rst_n and by the synchronizer's output. From the assertion of fabric_rst_n, however short the pulse, and until the flops behind each port have cleared and the logic has left reset:
 
 * enqN_ready, crdN_ready and cmdN_valid are low,
 * hreadyout is low and hresp is 0, so no AHB-Lite transfer completes,
 * the TAP and its registers keep their state, except that a running MBIST is aborted.
 
-hreadyout rises within 8 cycles of fabric_rst_n rising. An address phase in the first cycle in which hreadyout is high completes normally. The enqueue and credit ports stay not ready until every slice has cleared its state macros, 128 cycles, and their ready rises within 200 cycles of fabric_rst_n rising. A transfer in the first cycle in which ready is high is accepted. Commands still held in the block when the fabric reset asserts are discarded.
+A pulse shorter than a clock period is a full fabric reset. Commands still held in the block when the fabric reset asserts are discarded, reports and grants are taken only after the state clear, and each slice numbers its bursts from 0.
+
+The logic leaves reset one rising edge before hreadyout rises (two when an ERROR is owed, see below), and hreadyout rises within 8 cycles of fabric_rst_n rising. An address phase in the last cycle before hreadyout rises, or in any later cycle, completes normally with no wait state. The enqueue and credit ports stay not ready until every slice has cleared its state macros, 128 cycles, and their ready rises within 200 cycles of fabric_rst_n rising. A transfer in the first cycle in which ready is high is accepted.
+
+An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after the reset and changes nothing. This covers an address phase taken at a rising edge at which the block is in reset, which the master can issue while fabric_rst_n is low when the bus's hready is high from another slave, or in the cycles after fabric_rst_n rises before the block has left reset. It also covers a data phase in progress when fabric_rst_n asserts, through which the master waits since hreadyout is low. The ERROR takes the usual two cycles, and its first cycle (hreadyout low, hresp high) comes where hreadyout would otherwise rise, so hreadyout is high from the second.
+
+At power-up the bus's hready at the block must be high at one rising edge at least while fabric_rst_n is low. The block tracks its own open data phase from hready and not from its reset, because that record must live through a fabric reset applied alone while the master runs, and it needs such an edge to know after power-up that no data phase is open.
 
 trst_n, alone, returns the TAP to Test-Logic-Reset, selects IDCODE and clears START. It has no effect on the fabric side, except that it stops a running MBIST.
 
@@ -268,7 +285,7 @@ disable during traffic                                  completes after the slic
 disable of a VOQ with an open cell                      residue is kept; the next burst after enable starts there
 write or disable with every link masked                 busy until a link is unmasked, see `Indirect VOQ access`_
 link masked during traffic                              see `Links out of service`_
-MBIST started with traffic running                      traffic stops, macro contents are lost, a fabric reset is needed
+MBIST started with traffic running                      a run is started only once CTRL.ENABLE is 0 and every cmdN_valid is low, because it discards held commands (see `MBIST`_)
 fabric reset alone                                      see `Resets`_; the TAP keeps its state
 TAP reset alone                                         see `Resets`_; the fabric keeps running
 ======================================================  =====================================================================================
@@ -308,7 +325,7 @@ dsc1_data     out  46
 dsc1_credit   in   1
 acc_valid     in   8      lane k: link k accepted a command of this slice
 acc_seq       in   56     lane k sequence number at bits [7k+6:7k]
-cfg_enable    in   1      CTRL.ENABLE, static in traffic
+cfg_enable    in   1      CTRL.ENABLE
 cfg_max0      in   10     MAX0
 cfg_max1      in   10     MAX1
 bist_mode     in   1      the collars own the macros
@@ -379,4 +396,4 @@ FAIL bits in MBIST_STATUS             40       48       56
 bist_fail width                       5        6        7
 ====================================  =======  =======  =======
 
-Within its state macro, local VOQ l takes row (l / STATE_MACROS) / 2 and half (l / STATE_MACROS) mod 2. The burst command stays 46 bits: at 1,280 VOQs the VOQ field takes one bit from the sequence number.
+Within its state macro, local VOQ l takes row (l / STATE_MACROS) / 2 and half (l / STATE_MACROS) mod 2. The burst command is 46 bits at every size (see `Burst command`_).

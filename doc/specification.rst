@@ -30,7 +30,7 @@ VOQ v lives in slice v mod 8 as local VOQ l = v / 8. Interleaving on the low bit
 
 The entry fields and the burst arithmetic are given in the interface chapter. The arithmetic follows from three rules. A burst never takes more words than the backlog, the context's maximum, or the room that the credit and the open cell leave. A cell is charged to credit when its first word is sent, so a burst that continues an open cell is charged only for the cells that it opens. A burst that empties the VOQ closes its last cell, which the datapath pads, so the next burst of that VOQ starts a new cell.
 
-The sequence number of a burst counts modulo 128 per slice, shared by both contexts and given in pick order, context 0 first within a cycle. Two bursts of one VOQ can leave through different contexts and links, and the far end restores their order by this number. For modulo numbering to be unambiguous, the bursts of a slice that are issued and not yet accepted at a link must span fewer than 128 numbers. Bounding the count in flight is not enough, because one burst held in a stalled link can be overtaken by 127 others. The links therefore report each acceptance back to its slice, and the slice stops picking while its next number would be 127 ahead of its oldest outstanding burst, so the outstanding bursts span at most 127 numbers. At 1,280 VOQs per slice the VOQ field takes one bit from the sequence number and the limit is 63 ahead.
+The sequence number of a burst counts modulo 128 per slice, shared by both contexts and given in pick order, context 0 first within a cycle. Two bursts of one VOQ can leave through different contexts and links, and the far end restores their order by this number. For modulo numbering to be unambiguous, the bursts of a slice that are issued and not yet accepted at a link must span fewer than 128 numbers. Bounding the count in flight is not enough, because one burst held in a stalled link can be overtaken by 127 others. The links therefore report each acceptance back to its slice, and the slice checks the span before it picks. The check is registered, and a pick that it allows in the next cycle may follow two picks in each of P2, R, S and W that have no number yet, so up to ten numbers can be taken after it. The slice therefore stops picking once its next number is 118 or more ahead of its oldest outstanding burst, and the outstanding bursts span at most 127 numbers. At 1,280 VOQs per slice the VOQ field takes one bit from the sequence number, and the figures are 54 and 63.
 
 Slice
 -----
@@ -96,7 +96,7 @@ Top
 Port band
 ~~~~~~~~~
 
-Every wide-interface port is registered in a band along the south edge. Inputs enter a two-entry skid buffer, so that ready at a pin comes from a flop. Ready and valid at the pins are also gated by the raw fabric reset, so they fall as it asserts, and stay low until the logic behind them has left reset and every slice has cleared its state.
+Every wide-interface port is registered in a band along the south edge. Inputs enter a two-entry skid buffer, so that ready at a pin comes from a flop. Ready and valid at the pins, hreadyout and hresp are also gated by the raw fabric reset and by the reset synchronizer's output, which asserts with it. They fall as the reset asserts and stay low, however short the pulse, until the flops behind them have cleared and the logic has left reset, and ready stays low until every slice has cleared its state.
 
 Steering
 ~~~~~~~~
@@ -113,20 +113,20 @@ Every valid/ready loop that crosses registers inside the block runs on credits, 
 Links out of service
 ~~~~~~~~~~~~~~~~~~~~
 
-Added in release 1.2. Chip software can take a fabric link that still accepts commands out of service, for retraining or maintenance, and return it later without a fabric reset and without stranding a burst. The two registers, LINK_MASK and LINK_DRAINED, and the cycle from which a LINK_MASK write applies are given in the interface chapter, section Links out of service. The slice is not changed.
+Chip software can take a fabric link that still accepts commands out of service, for retraining or maintenance, and return it later without a fabric reset and without stranding a burst. The two registers, LINK_MASK and LINK_DRAINED, and the cycle from which a LINK_MASK write applies are given in the interface chapter, section Links out of service. The slice takes no part in it.
 
 The allocator treats a masked link as a link without buffer room, and nothing else in the ranking changes. The n-th link with a free credit is therefore counted over the unmasked links alone. A command leaves only through the link that it was granted to. Commands granted to a link before its mask applies still reach its buffer and leave when its ready is high, and masking does not move them to another link.
 
 LINK_DRAINED is formed at the allocator. Bit N is 1 when the allocator applies the mask bit of link N and that link's room count stands at the buffer depth, 4. The count is full only when every command granted to the link has been accepted at its pins and its credit has come back, the cycle after acceptance. Once the applied mask bit is set, no grant can lower the count, so a drained bit that has read 1 stays 1 until the mask bit is cleared. The bit is formed there, and not from the mask register itself, because a bit formed from the register would read 1 on the first poll after a mask write while a descriptor granted in the write's data phase was still on its way to the link.
 
-With k links unmasked and ready and at least k sources holding descriptors, k commands leave per cycle, so one masked link with every other link ready gives 7.0 commands per cycle. With every link masked no command is granted, and once the link buffers have emptied nothing leaves. The source buffers fill, the contexts run out of descriptor credits and hold their bursts as they do for stalled links, and nothing is lost. A masked link whose ready is low keeps the commands in its buffer, and its LINK_DRAINED bit stays 0, until ready rises. Meanwhile the other links carry every other burst. Masking cannot drain a link that has stopped accepting with commands in its buffer (its partner failed), because those commands can leave through no other link. Such a link still needs the fabric reset, which discards them, as in release 1.1.
+With k links unmasked and ready and at least k sources holding descriptors, k commands leave per cycle, so one masked link with every other link ready gives 7.0 commands per cycle. With every link masked no command is granted, and once the link buffers have emptied nothing leaves. The source buffers fill, the contexts run out of descriptor credits and hold their bursts as they do for stalled links, and nothing is lost. A masked link whose ready is low keeps the commands in its buffer, and its LINK_DRAINED bit stays 0, until ready rises. Meanwhile the other links carry every other burst. Masking cannot drain a link that has stopped accepting with commands in its buffer (its partner failed), because those commands can leave through no other link. Such a link still needs the fabric reset, which discards them.
 
 A VOQ write or disable waits for the earlier bursts of its slice as before (see `Software access and completion`_), so bursts held behind masked links keep it busy. Its completion with links masked is given in the interface chapter, section Indirect VOQ access.
 
 Registers, TAP and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-AHB-Lite is a 32-bit slave with zero wait states on fabric_clk. The TAP follows IEEE 1149.1 on tck. The MBIST controller runs March C- with solid and checkerboard backgrounds and a write-mask step on all 48 macros at once at fabric_clk speed, and broadcasts each operation to the collars. START and the fabric reset cross into the controller's domain as levels through two-flop synchronizers. Status crosses back as data qualified by a synchronized done flag, held stable while done is set.
+AHB-Lite is a 32-bit slave with zero wait states on fabric_clk. Two flops without reset record whether a data phase of the slave is open and whether it met a fabric reset. They follow the bus's hready, since an edge with hready high ends any open data phase, so the record lives through a fabric reset applied alone while the master runs. A data phase that met the reset is answered with ERROR once the response flops leave reset. The TAP follows IEEE 1149.1 on tck. The MBIST controller runs March C- with solid and checkerboard backgrounds and a write-mask step on all 48 macros at once at fabric_clk speed, and broadcasts each operation to the collars. START and the fabric reset cross into the controller's domain as levels through two-flop synchronizers. Status crosses back as data qualified by a synchronized done flag, held stable while done is set.
 
 Clocks, resets and modes
 ------------------------
