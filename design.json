@@ -79,7 +79,7 @@
       "+test=mbist,drained_write",
       "+test=tap,link_mask",
       "+test=disable,masked_disable",
-      "+test=fabric_reset,masked_reset",
+      "+test=fabric_reset,masked_reset,reset_pulse,ahb_reset",
       "+test=latency,saturation,drained_poll,masked_not_ready",
       "+test=all_masked,workload_masked",
       "+test=mbist_fault +mbist_fault=21"

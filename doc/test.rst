@@ -455,3 +455,27 @@ Slice s  Place            m 0  m 1  m 2  m 3  m 4  m 5
 =======  ===============  ===  ===  ===  ===  ===  ===
 
 Slice s is the top's instance u_slice<s>, placed as in run r2. The slices of the south row are mirrored top to bottom, so on the die their upper and lower state files trade places.
+
+Fabric reset tests
+------------------
+
+The top bench checks the reset rules of the interface chapter (Interface, section Resets) with the four tests below, which share one run of the sign-off bench list at 1,024 VOQs per slice. reset_pulse and ahb_reset also pass at 768 and 1,280 VOQs per slice, with SLICE_VOQS changed in the package as the lint script does.
+
+The bench's AHB-Lite master sees the bus's hready. While this slave holds the data phase, hready is the slave's hreadyout. Otherwise it is hreadyout when the slave is alone on the bus, the default, or high when a test places another slave on the bus that answers at once. The bus's own reset holds hready high, with no transfer, at the first edge of each power-up reset, which is the one edge that the block needs. A data phase of this slave stays open through a fabric reset, and a transfer that meets one must end with ERROR, its first cycle where hreadyout would otherwise rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - Checks
+   * - fabric_reset
+     - A reset of 30 cycles in random traffic, with a report and a grant waiting at every port and a write of MAX1 waiting for the first cycle with hreadyout high. The write must complete, hreadyout must rise within 8 cycles and the ports take their transfers in the first ready cycle. Counters and VOQ entries follow, the TAP keeps its instruction, and traffic afterwards is numbered from 0.
+   * - masked_reset
+     - A reset with commands held in every link and source buffer, two links masked and the buffers of slice 1 full. LINK_MASK and LINK_DRAINED read 0 after it, and the first loads of buffer entries that held data before the reset must replace it.
+   * - reset_pulse
+     - A fabric_rst_n pulse of 300 ps between two rising edges, once across the falling edge and once in the low phase. At the pulse, reports of 160 bytes and grants of 9 cells to VOQs 77 to 80 are valid at every enq and crd port with ready high, every link holds a command with cmdN_ready low, links 0 to 3 turn ready, and a read of MAX1 is in its data phase. Every gated pin must be low as the pulse falls and rises and at the next edge, no command may appear, the read must end with ERROR as hreadyout rises, and the enqueue and credit ports must stay not ready for 128 to 200 cycles and then take their transfers in the first ready cycle. ENQ_COUNT, CRD_COUNT, CMD_COUNT and the entries of VOQs 77 to 80 must count only the transfers taken after the state clear, and the first burst of each of the four slices afterwards must carry sequence number 0.
+   * - ahb_reset
+     - A write of 0x10 to LINK_MASK, a write of 0x155 to MAX0 and a read of MAX1, each against a reset of ten cycles of its own. Each is addressed in the reset's sixth cycle with hready high from another slave, then addressed after the release (MAX0 at the first edge, the others at the last edge at which the block is in reset), then in its data phase as the reset asserts with the slave alone on the bus. Every one must end with ERROR, its second cycle where hreadyout rises, and CTRL, MAX0, MAX1, VOQ_SEL, VOQ_DATA and LINK_MASK must then read their reset values. A write of MAX0 and a read of MAX1 addressed at the last edge before hreadyout rises must complete with OKAY and no wait state.
+
+On the RTL, hreadyout rises at the seventh edge after the last edge before the release, and the enqueue ports become ready 141 cycles after a pulse (top bench, tests reset_pulse and ahb_reset).

@@ -42,12 +42,20 @@ module fts_top_ahb (
   logic ghost_active;
   request_t ghost_request;
 
+  // the bus around the slave
+  logic bus_reset;
+  logic shared;
+  logic data_select;
+  logic data_select_next;
+
   // results by id
   logic        done [SLOTS];
   logic [31:0] result_data [SLOTS];
   logic        result_error [SLOTS];
-  logic        result_aborted [SLOTS];
   int          result_cycle [SLOTS];
+  int          address_cycle [SLOTS];
+  logic        address_in_reset [SLOTS];
+  logic        met_reset [SLOTS];
   int          next_id;
 
   // protocol bookkeeping
@@ -55,6 +63,9 @@ module fts_top_ahb (
   int edges_since_release;
   logic settled;
   int settle_edges;
+  int rise_cycle;
+  logic pulse_seen;
+  logic data_in_reset;
   int errors;
   logic check_reset;
   int completed_okay;
@@ -76,11 +87,18 @@ module fts_top_ahb (
     hold_ready_low_next = 1'b0;
     ghost_active = 1'b0;
     ghost_request = '0;
+    bus_reset = 1'b0;
+    shared = 1'b0;
+    data_select = 1'b0;
+    data_select_next = 1'b0;
     next_id = 0;
     cycle = 0;
     edges_since_release = 0;
     settled = 1'b0;
     settle_edges = 0;
+    rise_cycle = 0;
+    pulse_seen = 1'b0;
+    data_in_reset = 1'b0;
     errors = 0;
     check_reset = 1'b0;
     completed_okay = 0;
@@ -89,8 +107,10 @@ module fts_top_ahb (
       done[index] = 1'b0;
       result_data[index] = '0;
       result_error[index] = 1'b0;
-      result_aborted[index] = 1'b0;
       result_cycle[index] = 0;
+      address_cycle[index] = -1;
+      address_in_reset[index] = 1'b0;
+      met_reset[index] = 1'b0;
     end
     hsel = 1'b0;
     haddr = '0;
@@ -102,7 +122,18 @@ module fts_top_ahb (
     hwdata = '0;
   endfunction
 
-  assign hready = hreadyout && !hold_ready_low;
+  // The data phase on the bus waits on this slave's hreadyout while the slave holds it. Otherwise
+  // another slave holds it, which answers at once on a shared bus unless a ghost holds it off, and
+  // a bus with this slave alone returns hreadyout. The bus drives hready high during its own reset.
+  assign hready = bus_reset || (data_select ? hreadyout : (shared || hreadyout) && !hold_ready_low);
+
+  // the data phase select of the bus, registered at the edge like a decoder's
+  always @(posedge fabric_clk)
+    data_select <= data_select_next;
+
+  // a pulse between two strobes resets the block as much as a low level at a strobe
+  always @(negedge fabric_rst_n)
+    pulse_seen = 1'b1;
 
   function automatic void fail(string message);
     errors++;
@@ -110,91 +141,122 @@ module fts_top_ahb (
       $display("ERROR at %0.3f ns: ahb: %s", $realtime, message);
   endfunction
 
-  function automatic void complete(request_t request, logic [31:0] data, logic error, logic aborted);
+  // A transfer of this slave whose data phase was open at an edge in reset, or whose address phase was
+  // taken at an edge at which the block was still in reset, meets the reset. The block leaves reset an
+  // edge before hreadyout or hresp first rise after the release, so such an address phase is at least two
+  // cycles ahead of that rise, and it must end with the ERROR whose first cycle is at the rise.
+  function automatic void complete(request_t request, logic [31:0] data, logic error);
+    logic met;
+    met = request.select && request.trans[1] &&
+          (data_in_reset || (address_in_reset[request.id] && address_cycle[request.id] <= rise_cycle - 2));
     done[request.id] = 1'b1;
     result_data[request.id] = data;
     result_error[request.id] = error;
-    result_aborted[request.id] = aborted;
     result_cycle[request.id] = cycle;
-    if (!aborted && !(request.select && request.trans[1]) && error)
+    met_reset[request.id] = met;
+    if (!(request.select && request.trans[1]) && error)
       fail($sformatf("ERROR response to an IDLE or BUSY transfer at 0x%08h", request.address));
-    if (!aborted && error)
+    if (met && !error)
+      fail($sformatf("transfer at 0x%08h, hwrite %0b, met a fabric reset and ended OKAY", request.address,
+                     request.write));
+    if (met && error && cycle != rise_cycle + 1)
+      fail($sformatf("ERROR to a transfer that met a fabric reset ended in cycle %0d, hreadyout rose in cycle %0d",
+                     cycle, rise_cycle + 1));
+    if (error)
       completed_error++;
-    else if (!aborted)
+    else
       completed_okay++;
   endfunction
 
   // bus engine, sampled just before each rising edge
   always @(posedge strobe) if (!resting) begin
+    logic in_reset;
+    logic mine;
     cycle++;
-    if (!fabric_rst_n) begin
+    in_reset = !fabric_rst_n || pulse_seen;
+    pulse_seen = 1'b0;
+    mine = data_valid && data_phase.select;
+
+    // the block in reset, an open data phase of this slave waits through it
+    if (in_reset) begin
       if (check_reset && (hreadyout || hresp))
-        fail($sformatf("hreadyout %0b hresp %0b while fabric_rst_n is low", hreadyout, hresp));
-      if (data_valid)
-        complete(data_phase, '0, 1'b1, 1'b1);
-      if (!address_valid && pending.size() > 0) begin
-        address_phase = pending.pop_front();
-        address_valid = 1'b1;
-      end
-      data_valid = 1'b0;
+        fail($sformatf("hreadyout %0b hresp %0b while the block is in reset", hreadyout, hresp));
+      if (mine)
+        data_in_reset = 1'b1;
       error_first = 1'b0;
       settled = 1'b0;
       edges_since_release = 0;
     end
+
+    if (bus_reset) begin
+      data_valid = 1'b0;
+      error_first = 1'b0;
+    end
     else begin
-      if (!settled) begin
-        if (hresp)
-          fail("hresp high before hreadyout has risen after reset");
-        if (hreadyout) begin
-          settled = 1'b1;
-          settle_edges = edges_since_release;
-          if (check_reset && edges_since_release > 8)
-            fail($sformatf("hreadyout rose %0d cycles after fabric_rst_n rose", edges_since_release));
-        end
-      end
-      else if (data_valid) begin
-        if (hreadyout) begin
-          if (error_first && !hresp)
-            fail("second cycle of an ERROR response has hresp low");
-          if (hresp && !error_first)
-            fail("ERROR response without its first cycle with hreadyout low");
-          complete(data_phase, hrdata, hresp, 1'b0);
-          data_valid = 1'b0;
-          error_first = 1'b0;
-        end
-        else if (!hresp) begin
-          fail("wait state from a zero wait state slave");
-        end
-        else if (error_first) begin
-          fail("first cycle of an ERROR response lasts more than one cycle");
-        end
-        else begin
-          error_first = 1'b1;
-        end
-      end
-      else begin
-        if (!hreadyout || hresp)
-          fail($sformatf("hreadyout %0b hresp %0b with no transfer in its data phase", hreadyout, hresp));
+      // first response after the release
+      if (!in_reset && !settled && (hreadyout || hresp)) begin
+        settled = 1'b1;
+        settle_edges = edges_since_release;
+        rise_cycle = cycle;
+        if (check_reset && edges_since_release > 8)
+          fail($sformatf("hreadyout rose %0d cycles after fabric_rst_n rose", edges_since_release));
       end
 
-      // address phase ends when the bus is ready
-      if (settled && hreadyout && !hold_ready_low) begin
-        if (address_valid) begin
-          data_phase = address_phase;
-          data_valid = 1'b1;
+      // this slave's data phase, or the slave idle
+      if (!in_reset && settled) begin
+        if (mine) begin
+          if (hreadyout) begin
+            if (error_first && !hresp)
+              fail("second cycle of an ERROR response has hresp low");
+            if (hresp && !error_first)
+              fail("ERROR response without its first cycle with hreadyout low");
+            complete(data_phase, hrdata, hresp);
+            data_valid = 1'b0;
+            error_first = 1'b0;
+          end
+          else if (!hresp) begin
+            fail("wait state from a zero wait state slave");
+          end
+          else if (error_first) begin
+            fail("first cycle of an ERROR response lasts more than one cycle");
+          end
+          else begin
+            error_first = 1'b1;
+          end
         end
-        address_valid = 1'b0;
-        if (pending.size() > 0) begin
-          address_phase = pending.pop_front();
-          address_valid = 1'b1;
+        else if (!hreadyout || hresp) begin
+          fail($sformatf("hreadyout %0b hresp %0b with no data phase of this slave", hreadyout, hresp));
         end
       end
-      else if (!address_valid && pending.size() > 0 && !settled) begin
+
+      // another slave's data phase
+      if (data_valid && !mine && hready) begin
+        complete(data_phase, '0, 1'b0);
+        data_valid = 1'b0;
+      end
+
+      // address phase ends at an edge with hready high
+      if (hready) begin
+        if (address_valid) begin
+          if (data_valid)
+            fail("bench: an address phase taken with a data phase still open");
+          data_phase = address_phase;
+          data_valid = 1'b1;
+          data_in_reset = 1'b0;
+          address_cycle[address_phase.id] = cycle;
+          address_in_reset[address_phase.id] = !settled;
+        end
+        address_valid = 1'b0;
+      end
+      if (!address_valid && pending.size() > 0) begin
         address_phase = pending.pop_front();
         address_valid = 1'b1;
       end
-      edges_since_release++;
     end
+
+    data_select_next = data_valid && data_phase.select;
+    if (!in_reset)
+      edges_since_release++;
   end
 
   always @(negedge fabric_clk) begin
@@ -231,6 +293,9 @@ module fts_top_ahb (
     id = next_id;
     next_id = (next_id + 1) % SLOTS;
     done[id] = 1'b0;
+    address_cycle[id] = -1;
+    address_in_reset[id] = 1'b0;
+    met_reset[id] = 1'b0;
     request.select = select;
     request.trans = trans;
     request.write = write;
@@ -246,7 +311,7 @@ module fts_top_ahb (
     while (!done[id])
       @(posedge fabric_clk);
     data = result_data[id];
-    error = result_error[id] || result_aborted[id];
+    error = result_error[id];
   endtask
 
   task automatic transfer(input logic write, input logic [31:0] address, input logic [31:0] wdata,

@@ -66,6 +66,7 @@ module fts_top_tb;
   int edges_in_reset;
   int release_cycle;
   logic reset_checks;
+  logic reset_seen;
 
   // pins
   logic                 enq_valid [ENQ_PORTS];
@@ -178,6 +179,7 @@ module fts_top_tb;
   int base [SLICES];
   int outstanding [SLICES];
   int span_max [SLICES];
+  int first_seq [SLICES];
 
   // commands waiting at the links
   logic shown [LINKS];
@@ -401,6 +403,7 @@ module fts_top_tb;
       base[slice] = 0;
       outstanding[slice] = 0;
       span_max[slice] = 0;
+      first_seq[slice] = -1;
       slice_count[slice] = 0;
     end
     for (int link = 0; link < LINKS; link++) begin
@@ -471,6 +474,8 @@ module fts_top_tb;
       fail($sformatf("link %0d: burst of a VOQ that is not enabled or whose disable completed: %s", link, burst_text(burst)));
 
     // sequence window and reuse
+    if (first_seq[slice] < 0)
+      first_seq[slice] = int'(burst.seq);
     offset = (int'(burst.seq) - base[slice] % SEQ_MOD + SEQ_MOD) % SEQ_MOD;
     if (offset > SEQ_WINDOW - 1)
       fail($sformatf("link %0d: slice %0d sequence %0d is %0d past the oldest outstanding %0d", link, slice,
@@ -667,13 +672,13 @@ module fts_top_tb;
     if (reset_checks || edges_in_reset >= 3) begin
       for (int port = 0; port < ENQ_PORTS; port++)
         if (enq_ready[port])
-          fail($sformatf("enq%0d_ready high while fabric_rst_n is low", port));
+          fail($sformatf("enq%0d_ready high at an edge in reset", port));
       for (int port = 0; port < CRD_PORTS; port++)
         if (crd_ready[port])
-          fail($sformatf("crd%0d_ready high while fabric_rst_n is low", port));
+          fail($sformatf("crd%0d_ready high at an edge in reset", port));
       for (int link = 0; link < LINKS; link++)
         if (cmd_valid[link])
-          fail($sformatf("cmd%0d_valid high while fabric_rst_n is low", link));
+          fail($sformatf("cmd%0d_valid high at an edge in reset", link));
     end
     for (int port = 0; port < ENQ_PORTS; port++)
       enq_seen_ready[port] = 1'b0;
@@ -815,7 +820,8 @@ module fts_top_tb;
   always @(posedge strobe) if (!resting) begin
     int accepted;
     cycle++;
-    if (!fabric_rst_n) begin
+    if (!fabric_rst_n || reset_seen) begin
+      reset_seen = 1'b0;
       sample_reset();
       sample_links();
     end
@@ -858,12 +864,25 @@ module fts_top_tb;
       cmd_ready[link] = cmd_ready_next[link];
   end
 
-  always @(posedge fabric_rst_n)
+  // the pins stay low as fabric_rst_n rises, however short the pulse
+  always @(posedge fabric_rst_n) begin
     release_cycle = cycle;
+    if (reset_checks) begin
+      #0.002;
+      for (int port = 0; port < ENQ_PORTS; port++)
+        check(!enq_ready[port], $sformatf("enq%0d_ready high as fabric_rst_n rises", port));
+      for (int port = 0; port < CRD_PORTS; port++)
+        check(!crd_ready[port], $sformatf("crd%0d_ready high as fabric_rst_n rises", port));
+      for (int link = 0; link < LINKS; link++)
+        check(!cmd_valid[link], $sformatf("cmd%0d_valid high as fabric_rst_n rises", link));
+      check(!hreadyout && !hresp, "hreadyout or hresp high as fabric_rst_n rises");
+    end
+  end
 
-  // the pins fall with the reset itself, not at the next edge
+  // the pins fall with the reset itself, not at the next edge, and the next edge is an edge in reset
   always @(negedge fabric_rst_n) begin
     clear_model();
+    reset_seen = 1'b1;
     if (reset_checks) begin
       #0.002;
       for (int port = 0; port < ENQ_PORTS; port++)
@@ -1307,7 +1326,14 @@ module fts_top_tb;
       begin
         #0.1;
         fabric_rst_n = 1'b0;
-        repeat (12)
+
+        // The block's flops that track its data phase have no reset, so the bus's own reset holds hready
+        // high for one edge, which shows them that no data phase is open.
+        ahb.bus_reset = 1'b1;
+        @(posedge fabric_clk);
+        #(period_ns * 0.43);
+        ahb.bus_reset = 1'b0;
+        repeat (11)
           @(posedge fabric_clk);
         reset_checks = 1'b1;
         ahb.check_reset = 1'b1;
@@ -1732,16 +1758,18 @@ module fts_top_tb;
       end
       else begin
         latency = first_seen[voq] - 1 - crd_accept_cycle[port];
-        $display("grant at crd%0d for VOQ %0d: command after %0d cycles", port, voq, latency);
+        $display("grant at crd%0d for VOQ %0d: command after %0d cycles from edge to edge", port, voq, latency + 1);
         if (latency > worst)
           worst = latency;
       end
       wait_quiet(2000);
       check(bursts[voq] == 1, $sformatf("VOQ %0d: %0d bursts for one cell of credit", voq, bursts[voq]));
     end
-    $display("FIGURE grant_to_command_cycles %0d", worst);
-    $display("FIGURE max_grant_to_command_cycles %0d", worst);
-    check(worst <= 20, $sformatf("grant to command takes %0d cycles, above 20", worst));
+    // latency counts to the cycle before the command is seen, and the figure from the edge that
+    // takes the grant to the edge that takes the command, one more
+    $display("FIGURE grant_to_command_cycles %0d", worst + 1);
+    $display("FIGURE max_grant_to_command_cycles %0d", worst + 1);
+    check(worst + 1 <= 20, $sformatf("grant to command takes %0d cycles from edge to edge, above 20", worst + 1));
     for (int context_index = 0; context_index < CONTEXTS; context_index++)
       held_probes(context_index, worst);
     row_pairs();
@@ -3330,6 +3358,247 @@ module fts_top_tb;
     check_counters();
   endtask
 
+  // fabric reset pulses
+
+  // A fabric_rst_n pulse of 300 ps between edges k and k+1, with reports of 160 bytes and grants of 9 cells
+  // to VOQs 77 to 80 at every enq and crd port, a command held at every link and a read of MAX1 in its data
+  // phase. Reports and grants are given again from edge k on, to ports that have drained, so that every
+  // port is ready at the pulse, and links 0 to 3 turn ready in the pulse's cycle, so that a held command
+  // would leave at edge k+1. The first pulse spans the falling edge and the second lies in the low phase.
+  task automatic test_reset_pulse();
+    int voqs [ENQ_PORTS];
+    real starts [2];
+    int id;
+    int pulse_cycle;
+    int waited;
+    logic held;
+    logic ready;
+    logic [31:0] data;
+    logic error;
+    voqs = '{77, 78, 79, 80};
+    starts = '{0.37, 0.6};
+
+    for (int round = 0; round < 2; round++) begin
+      // traffic into stalled links
+      links_all(LINK_STALL, 0);
+      foreach (voqs[port])
+        voq_enable(voqs[port]);
+      reg_write(REG_CTRL, 32'h1);
+      for (int item = 0; item < 24; item++)
+        for (int port = 0; port < ENQ_PORTS; port++) begin
+          send_report(port, voqs[port], 160);
+          send_grant(port, voqs[port], 9);
+        end
+      wait_inputs(400);
+      waited = 0;
+      do begin
+        @(posedge fabric_clk);
+        #(period_ns * 0.3);
+        waited++;
+        held = 1'b1;
+        ready = 1'b1;
+        for (int link = 0; link < LINKS; link++)
+          held &= shown[link];
+        for (int port = 0; port < ENQ_PORTS; port++)
+          ready &= enq_ready[port] && crd_ready[port];
+      end while (!(held && ready) && waited < 200);
+      check(held, "bench: the links hold no command 200 cycles into the traffic");
+      check(ready, "bench: the ports are not ready 200 cycles after the traffic");
+
+      // the pulse, with the read's address phase at edge k
+      while (!ahb.idle())
+        @(posedge fabric_clk);
+      @(posedge fabric_clk);
+      id = ahb.issue(1'b1, 2'b10, 1'b0, REG_MAX1, 3'b010, '0);
+      for (int item = 0; item < 24; item++)
+        for (int port = 0; port < ENQ_PORTS; port++) begin
+          send_report(port, voqs[port], 160);
+          send_grant(port, voqs[port], 9);
+        end
+      @(posedge fabric_clk);
+      for (int link = 0; link < LINKS / 2; link++)
+        link_mode[link] = LINK_READY;
+      @(posedge fabric_clk);
+      pulse_cycle = cycle;
+      #(period_ns * 0.3);
+      check(ahb.address_cycle[id] == pulse_cycle, "bench: the read is not in its data phase at the pulse");
+      for (int port = 0; port < ENQ_PORTS; port++)
+        check(enq_valid[port] && enq_ready[port] && crd_valid[port] && crd_ready[port],
+              $sformatf("bench: port %0d has no transfer or is not ready at the pulse", port));
+      for (int link = 0; link < LINKS; link++)
+        check(shown[link] && !cmd_ready[link], $sformatf("bench: cmd%0d holds no command at the pulse", link));
+      #(period_ns * (starts[round] - 0.3));
+      fabric_rst_n = 1'b0;
+      #0.3;
+      fabric_rst_n = 1'b1;
+
+      // read refused, ports shut through the state clear, reports and grants taken after it
+      ahb.collect(id, data, error);
+      check(error, "read of MAX1 in its data phase at a fabric_rst_n pulse ended OKAY");
+      check(ahb.result_cycle[id] == ahb.rise_cycle + 1, "read at a fabric_rst_n pulse did not end as hreadyout rose");
+      check(ahb.rise_cycle - pulse_cycle >= 5 && ahb.rise_cycle - pulse_cycle <= 9,
+            $sformatf("hreadyout rose at edge %0d after the pulse", ahb.rise_cycle + 1 - pulse_cycle));
+      $display("pulse %0d: hreadyout rose at edge %0d after the pulse", round, ahb.rise_cycle + 1 - pulse_cycle);
+      wait_ready(400);
+      $display("pulse %0d: enq0_ready rose %0d cycles after the pulse", round, enq_first_ready[0] - pulse_cycle);
+      for (int port = 0; port < ENQ_PORTS; port++) begin
+        check(enq_accept_cycle[port] == enq_first_ready[port],
+              $sformatf("enq%0d: report not taken in the first ready cycle after the pulse", port));
+        check(crd_accept_cycle[port] == crd_first_ready[port],
+              $sformatf("crd%0d: grant not taken in the first ready cycle after the pulse", port));
+      end
+      wait_inputs(400);
+      repeat (20)
+        @(posedge fabric_clk);
+      for (int link = 0; link < LINKS; link++)
+        check(valid_cycle[link] < 0, $sformatf("cmd%0d_valid rose after the pulse in cycle %0d, with no VOQ enabled",
+                                               link, valid_cycle[link]));
+      check_counters();
+      check_used();
+      reg_expect(REG_CTRL, 32'h0, "CTRL after the pulse");
+
+      // bursts numbered from 0 in each slice
+      links_all(LINK_READY, 100);
+      foreach (voqs[port])
+        voq_enable(voqs[port]);
+      reg_write(REG_CTRL, 32'h1);
+      wait_quiet(4000);
+      foreach (voqs[port])
+        check(first_seq[voqs[port] % SLICES] == 0,
+              $sformatf("slice %0d: first burst after the pulse numbered %0d", voqs[port] % SLICES,
+                        first_seq[voqs[port] % SLICES]));
+      check_used();
+      check_counters();
+    end
+  endtask
+
+  // AHB-Lite transfers against a fabric reset
+
+  localparam int CASE_IN_RESET = 0;
+  localparam int CASE_RELEASE = 1;
+  localparam int CASE_OPEN = 2;
+  localparam int CASE_NONE = 3;
+
+  function automatic string case_text(input int kind, input logic write, input logic [31:0] address);
+    string access;
+    string text;
+    access = "read";
+    if (write)
+      access = "write";
+    case (kind)
+      CASE_IN_RESET: text = "addressed in reset";
+      CASE_RELEASE: text = "addressed after the release";
+      default: text = "in its data phase as the reset asserts";
+    endcase
+    return $sformatf("%s of 0x%02h %s", access, address, text);
+  endfunction
+
+  // One transfer against a fabric reset of ten cycles. In reset, its address phase is in the reset's sixth
+  // cycle with hready high from another slave. After the release, it is taken at the given edge, counted
+  // from the last edge before the release, edge 1 included. Open, its data phase is in progress as the
+  // reset asserts, with the slave alone on the bus. None gives the reset alone.
+  task automatic reset_transfer(input int kind, input int edge_after, input logic write, input logic [31:0] address,
+                                input logic [31:0] wdata, output int id, output int released);
+    int issue_after;
+    id = -1;
+    ahb.shared = kind != CASE_OPEN;
+    while (!ahb.idle())
+      @(posedge fabric_clk);
+    if (kind == CASE_OPEN) begin
+      id = ahb.issue(1'b1, 2'b10, write, address, 3'b010, wdata);
+      while (ahb.address_cycle[id] < 0)
+        @(posedge fabric_clk);
+    end
+    else begin
+      @(posedge fabric_clk);
+    end
+
+    // an address phase is taken two edges after its issue
+    issue_after = kind == CASE_IN_RESET ? ahb.cycle + 4 : ahb.cycle + 8 + edge_after;
+    #(period_ns * 0.37);
+    fabric_rst_n = 1'b0;
+    for (int index = 1; index <= 10; index++) begin
+      @(posedge fabric_clk);
+      if ((kind == CASE_IN_RESET || kind == CASE_RELEASE) && ahb.cycle == issue_after)
+        id = ahb.issue(1'b1, 2'b10, write, address, 3'b010, wdata);
+    end
+    #(period_ns * 0.61);
+    released = ahb.cycle;
+    fabric_rst_n = 1'b1;
+    while (kind == CASE_RELEASE && id < 0) begin
+      @(posedge fabric_clk);
+      if (ahb.cycle == issue_after)
+        id = ahb.issue(1'b1, 2'b10, write, address, 3'b010, wdata);
+    end
+  endtask
+
+  task automatic expect_reset_values(input string name);
+    reg_expect(REG_CTRL, 32'h0, $sformatf("CTRL after a %s", name));
+    reg_expect(REG_MAX0, 32'h40, $sformatf("MAX0 after a %s", name));
+    reg_expect(REG_MAX1, 32'h40, $sformatf("MAX1 after a %s", name));
+    reg_expect(REG_VOQ_SEL, 32'h0, $sformatf("VOQ_SEL after a %s", name));
+    reg_expect(REG_VOQ_DATA, 32'h0, $sformatf("VOQ_DATA after a %s", name));
+    reg_expect(REG_LINK_MASK, 32'h0, $sformatf("LINK_MASK after a %s", name));
+  endtask
+
+  // Writes of LINK_MASK and MAX0 and a read of MAX1 in each case, which end with ERROR as hreadyout rises and
+  // leave every register at its reset value. After the release they are taken at the first edge and at the
+  // last edge in reset. An address phase in the last cycle before hreadyout rises completes normally.
+  task automatic test_ahb_reset();
+    logic [31:0] addresses [3];
+    logic [31:0] values [3];
+    logic writes [3];
+    int id;
+    int released;
+    int rise;
+    int edge_after;
+    logic [31:0] data;
+    logic error;
+    string name;
+    addresses = '{REG_LINK_MASK, REG_MAX0, REG_MAX1};
+    values = '{32'h10, 32'h155, 32'h0};
+    writes = '{1'b1, 1'b1, 1'b0};
+
+    // hreadyout rise after a reset with an idle bus
+    reset_transfer(CASE_NONE, 0, 1'b0, '0, '0, id, released);
+    while (!ahb.settled)
+      @(posedge fabric_clk);
+    rise = ahb.rise_cycle - released;
+    $display("hreadyout rises at edge %0d after the release", rise);
+    check(rise >= 5 && rise <= 9, $sformatf("hreadyout rose at edge %0d after the release", rise));
+
+    for (int kind = CASE_IN_RESET; kind <= CASE_OPEN; kind++)
+      for (int index = 0; index < 3; index++) begin
+        edge_after = index == 1 ? 1 : rise - 2;
+        name = case_text(kind, writes[index], addresses[index]);
+        reset_transfer(kind, edge_after, writes[index], addresses[index], values[index], id, released);
+        ahb.collect(id, data, error);
+        check(error, $sformatf("%s ended OKAY", name));
+        check(ahb.result_cycle[id] == released + rise + 1,
+              $sformatf("%s ended %0d edges after the release, hreadyout rises at edge %0d", name,
+                        ahb.result_cycle[id] - released, rise + 1));
+        if (kind == CASE_RELEASE)
+          check(ahb.address_cycle[id] == released + edge_after, $sformatf("bench: %s not at edge %0d", name, edge_after));
+        expect_reset_values(name);
+      end
+
+    // address phases in the last cycle before hreadyout rises
+    reset_transfer(CASE_RELEASE, rise - 1, 1'b1, REG_MAX0, 32'h155, id, released);
+    ahb.collect(id, data, error);
+    check(!error && ahb.result_cycle[id] == released + rise,
+          $sformatf("write of MAX0 at the edge before hreadyout rises ended with hresp %0b %0d edges after the release",
+                    error, ahb.result_cycle[id] - released));
+    reg_expect(REG_MAX0, 32'h155, "MAX0 written at the edge before hreadyout rises");
+    reset_transfer(CASE_RELEASE, rise - 1, 1'b0, REG_MAX1, '0, id, released);
+    ahb.collect(id, data, error);
+    check(!error && data == 32'h40 && ahb.result_cycle[id] == released + rise,
+          $sformatf("read of MAX1 at the edge before hreadyout rises returned 0x%08h with hresp %0b %0d edges after the release",
+                    data, error, ahb.result_cycle[id] - released));
+    ahb.shared = 1'b0;
+    wait_ready(400);
+    check_counters();
+  endtask
+
   // main
 
   // every bench variable, the bus and TAP drivers and the watchdog as at time 0
@@ -3343,6 +3612,7 @@ module fts_top_tb;
     edges_in_reset = 0;
     release_cycle = 0;
     reset_checks = 1'b0;
+    reset_seen = 1'b0;
     fabric_rst_n = 1'b1;
     quiet_expected = 1'b0;
     ready_expected = 1'b0;
@@ -3474,6 +3744,8 @@ module fts_top_tb;
       "masked_reset": test_masked_reset();
       "drained_write": test_drained_write();
       "workload_masked": test_workload_masked();
+      "reset_pulse": test_reset_pulse();
+      "ahb_reset": test_ahb_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
