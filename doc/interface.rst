@@ -263,7 +263,7 @@ A pulse shorter than a clock period is a full fabric reset. Commands still held 
 
 The logic leaves reset one rising edge before hreadyout rises (two when an ERROR is owed, see below), and hreadyout rises within 8 cycles of fabric_rst_n rising. An address phase in the last cycle before hreadyout rises, or in any later cycle, completes normally with no wait state. The enqueue and credit ports stay not ready until every slice has cleared its state macros, 128 cycles, and their ready rises within 200 cycles of fabric_rst_n rising. A transfer in the first cycle in which ready is high is accepted.
 
-An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after the reset and changes nothing. This covers an address phase taken at a rising edge at which the block is in reset, which the master can issue while fabric_rst_n is low when the bus's hready is high from another slave, or in the cycles after fabric_rst_n rises before the block has left reset. It also covers a data phase in progress when fabric_rst_n asserts, through which the master waits since hreadyout is low. The ERROR takes the usual two cycles, and its first cycle (hreadyout low, hresp high) comes where hreadyout would otherwise rise, so hreadyout is high from the second.
+An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after the reset and changes nothing. This covers an address phase taken at a rising edge at which the block is in reset, which the master can issue while fabric_rst_n is low when the bus's hready is high from another slave, or in the cycles after fabric_rst_n rises before the block has left reset. It also covers a data phase in progress when fabric_rst_n asserts, through which the master waits since hreadyout is low. The ERROR takes the usual two cycles, and its first cycle (hreadyout low, hresp high) comes where hreadyout would otherwise rise, so hreadyout is high from the second. An IDLE or BUSY transfer addressed to the block in reset also waits, since hreadyout is low, and gets OKAY once hreadyout rises.
 
 At power-up the bus's hready at the block must be high at one rising edge at least while fabric_rst_n is low. The block tracks its own open data phase from hready and not from its reset, because that record must live through a fabric reset applied alone while the master runs, and it needs such an edge to know after power-up that no data phase is open.
 

@@ -79,58 +79,38 @@ The eight chains hold all 3,242 scan flops of the slice.
 Chains of fts_top
 ~~~~~~~~~~~~~~~~~
 
-Top chain k runs from pin scan_in[k] through the top's own segment k and the top's lockup latch g_scan[k].u_lockup.u_latch, then through chain k of each slice from u_slice0 to u_slice7, and leaves at pin scan_out[k] from the lockup latch of u_slice7. Source: netlists of run r2, its chain files and make scan-sim.
+Top chain k runs from pin scan_in[k] through the top's own segment k and the top's lockup latch g_scan[k].u_lockup.u_latch, then through chain k of each slice from u_slice0 to u_slice7, and leaves at pin scan_out[k] from the lockup latch of u_slice7. Source: the chain report and netlists of run r10, and make scan-sim.
 
 =====  ==========  ===========  ===========  ==============  =====  ======
 Chain  Input pin   Output pin   Top segment  Slice segments  Flops  Parity
 =====  ==========  ===========  ===========  ==============  =====  ======
-0      scan_in[0]  scan_out[0]  940          8 x 406         4,188  0
-1      scan_in[1]  scan_out[1]  940          8 x 405         4,180  0
-2      scan_in[2]  scan_out[2]  940          8 x 405         4,180  0
-3      scan_in[3]  scan_out[3]  940          8 x 405         4,180  0
-4      scan_in[4]  scan_out[4]  940          8 x 405         4,180  0
-5      scan_in[5]  scan_out[5]  940          8 x 405         4,180  0
-6      scan_in[6]  scan_out[6]  940          8 x 406         4,188  0
-7      scan_in[7]  scan_out[7]  940          8 x 405         4,180  0
+0      scan_in[0]  scan_out[0]  942          8 x 406         4,190  0
+1      scan_in[1]  scan_out[1]  942          8 x 405         4,182  0
+2      scan_in[2]  scan_out[2]  942          8 x 405         4,182  0
+3      scan_in[3]  scan_out[3]  941          8 x 405         4,181  1
+4      scan_in[4]  scan_out[4]  941          8 x 405         4,181  1
+5      scan_in[5]  scan_out[5]  941          8 x 405         4,181  1
+6      scan_in[6]  scan_out[6]  941          8 x 406         4,189  1
+7      scan_in[7]  scan_out[7]  941          8 x 405         4,181  1
 =====  ==========  ===========  ===========  ==============  =====  ======
 
 The segments follow each other in the order below. Positions count flops from scan_in, and each segment ends in its lockup latch.
 
-========  ===============  ==========================  ==========================
-Segment   Place            Positions, chains of 4,180  Positions, chains of 4,188
-========  ===============  ==========================  ==========================
-fts_top   own logic        1 to 940                    1 to 940
-u_slice0  column 0, north  941 to 1,345                941 to 1,346
-u_slice1  column 0, south  1,346 to 1,750              1,347 to 1,752
-u_slice2  column 1, north  1,751 to 2,155              1,753 to 2,158
-u_slice3  column 1, south  2,156 to 2,560              2,159 to 2,564
-u_slice4  column 2, north  2,561 to 2,965              2,565 to 2,970
-u_slice5  column 2, south  2,966 to 3,370              2,971 to 3,376
-u_slice6  column 3, north  3,371 to 3,775              3,377 to 3,782
-u_slice7  column 3, south  3,776 to 4,180              3,783 to 4,188
-========  ===============  ==========================  ==========================
+========  ===============  =========================  ===================  ==================  ==================
+Segment   Place            Chains 3, 4, 5, 7 (4,181)  Chains 1, 2 (4,182)  Chain 6 (4,189)     Chain 0 (4,190)
+========  ===============  =========================  ===================  ==================  ==================
+fts_top   own logic        1 to 941                   1 to 942             1 to 941            1 to 942
+u_slice0  column 0, north  942 to 1,346               943 to 1,347         942 to 1,347        943 to 1,348
+u_slice1  column 0, south  1,347 to 1,751             1,348 to 1,752       1,348 to 1,753      1,349 to 1,754
+u_slice2  column 1, north  1,752 to 2,156             1,753 to 2,157       1,754 to 2,159      1,755 to 2,160
+u_slice3  column 1, south  2,157 to 2,561             2,158 to 2,562       2,160 to 2,565      2,161 to 2,566
+u_slice4  column 2, north  2,562 to 2,966             2,563 to 2,967       2,566 to 2,971      2,567 to 2,972
+u_slice5  column 2, south  2,967 to 3,371             2,968 to 3,372       2,972 to 3,377      2,973 to 3,378
+u_slice6  column 3, north  3,372 to 3,776             3,373 to 3,777       3,378 to 3,783      3,379 to 3,784
+u_slice7  column 3, south  3,777 to 4,181             3,778 to 4,182       3,784 to 4,189      3,785 to 4,190
+========  ===============  =========================  ===================  ==================  ==================
 
-Columns count from the west, and the places are those of run r2. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,520 of the top's scan flops.
-
-Chains of release 1.2
-~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds nine scan flops to the top, the mask register u_ahb.link_mask[7:0] and its read flop u_ahb.link_mask_read. The ECO stage stitches each between two neighbouring flops of a top segment, ahead of that segment's lockup latch, so the slice segments and the latches keep their places and each added flop moves the rest of its chain one position later. Source: build/fts_top_eco2/scan_chains.txt of run r9, the same as run r7's, whose final netlist make scan-sim shifted through every chain and make check-top-chains traced against that report.
-
-=====  ===========  =====  ======  ==============================================================
-Chain  Top segment  Flops  Parity  Added flops, by position from scan_in
-=====  ===========  =====  ======  ==============================================================
-0      941          4,189  1       83 link_mask_read
-1      944          4,184  0       193 link_mask[7], 276 link_mask[4], 701 link_mask[6], 707 link_mask[5]
-2      944          4,184  0       69 link_mask[1], 76 link_mask[3], 103 link_mask[0], 105 link_mask[2]
-3      940          4,180  0       none
-4      940          4,180  0       none
-5      940          4,180  0       none
-6      940          4,188  0       none
-7      940          4,180  0       none
-=====  ===========  =====  ======  ==============================================================
-
-The chains hold 4,180 to 4,189 flops, a spread of 0.22%, and the top's segments 7,529 flops. Chain 0 has parity 1 in release 1.2, so a bit applied at its scan_in arrives at scan_out inverted. A full load of the longest chain takes 4,189 shifts, 41.89 us at 10 ns.
+Columns count from the west, and the slice places are those of the floorplan. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,531 of the top's scan flops, 941 or 942 each, and the chains 4,181 to 4,190 flops, a spread of 0.22%. A full load of the longest chain takes 4,190 shifts, 41.90 us at 10 ns.
 
 Lockup latches
 ~~~~~~~~~~~~~~

@@ -1,20 +1,22 @@
-# Clock ECO of release 1.0's routed top (eco/clock_eco.tcl, eco/setup_eco.tcl, then the flow's
+# Clock and setup swaps of the routed top (eco/clock_eco.tcl, eco/setup_eco.tcl, then the flow's
 # finish stage)
 # It starts from build/fts_top/final.odb and its extraction, and writes its own database,
 # DEF, netlist, GDS and parasitics in ECO_BUILD; the top's own stages are left as they are.
 ECO_BUILD := build/fts_top_eco1
 
 # goals of the swaps, at SS in func mode (ps); the reasoning is in runs/fts_top_eco1_diagnosis.rst
-# The slices' clock pins go to the top registers' median arrival less the slice's own insertion
-# delay, and the goals keep margins under the targets (spread 10 ps, mean within 15 ps, port skew 40 ps).
-ECO_SLICE_ARRIVAL := 245
+# The slices' clock pins go to the top registers' median arrival on the routed layout less the
+# slice's own insertion delay, about 157 ps, and the goals keep margins under the targets (spread
+# 10 ps, mean within 15 ps, port skew 40 ps).
+ECO_SLICE_ARRIVAL := layout
+ECO_SLICE_INSIDE := 157
 ECO_SLICE_SPREAD := 7
 ECO_SLICE_MEAN := 8
 ECO_PORT_SKEW := 33
-ECO_SETTINGS := $(ECO_SLICE_ARRIVAL) $(ECO_SLICE_SPREAD) $(ECO_SLICE_MEAN) $(ECO_PORT_SKEW)
+ECO_SETTINGS := $(ECO_SLICE_ARRIVAL) $(ECO_SLICE_INSIDE) $(ECO_SLICE_SPREAD) $(ECO_SLICE_MEAN) $(ECO_PORT_SKEW)
 
 # goal of the setup step, worst setup slack at SS (ps), and the hold slack that a swapped cell
-# keeps at every corner: release 1.0 signed off +15.4 ps, and the goal leaves a margin above it
+# keeps at every corner, under the release's goal of +20 ps
 ECO_SETUP := 20
 ECO_HOLD_MARGIN := 10
 
@@ -30,7 +32,7 @@ $(ECO_BUILD)/9_eco.hash: build/fts_top/final.odb build/fts_top/final.spef build/
 $(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/9_eco.hash
 	@echo "fts_top: clock_eco.tcl"
 	@ECO_OUT=$(ECO_BUILD) ECO_INPUT=build/fts_top/final.odb ECO_SPEF=build/fts_top/final.spef \
-	  ECO_SLICE_ARRIVAL=$(ECO_SLICE_ARRIVAL) ECO_SLICE_SPREAD=$(ECO_SLICE_SPREAD) ECO_SLICE_MEAN=$(ECO_SLICE_MEAN) \
+	  ECO_SLICE_ARRIVAL=$(ECO_SLICE_ARRIVAL) ECO_SLICE_INSIDE=$(ECO_SLICE_INSIDE) ECO_SLICE_SPREAD=$(ECO_SLICE_SPREAD) ECO_SLICE_MEAN=$(ECO_SLICE_MEAN) \
 	  ECO_PORT_SKEW=$(ECO_PORT_SKEW) FLOW_HOME=$(FLOW_HOME) SLICE_DIR=build/fts_slice \
 	  openroad -no_init -threads 4 -exit eco/clock_eco.tcl > $(ECO_BUILD)/9_eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/9_eco.log; exit 1; }

@@ -69,6 +69,11 @@ r6   52c8be5    fts_top    ECO, link mask  -22.1     -          4.4     0       
 r7   19761a4    fts_top    ECO, global     +26.1     -          4.2     -         -      -            release 1.2, third attempt: 244 cells, +33.7 ps through the change; detailed route stopped, DRT-1231
 r8   9afe317    fts_top    ECO, link mask  -         -          -       -         28     -            release 1.2, fourth attempt: nets beside the new cells routed again; detailed route at 28 standing violations, stopped by hand
 r9   85e4672    fts_top    ECO sign-off    +24.6     0          5.1     0         0      71.6%        release 1.2, fourth attempt: 1,290 nets routed, 0 violations of the ECO (28 standing); fts_top_eco2 SIGNOFF PASS with --record, 31 checks; flat +25.3/+5.1 ps
+r10  cdbadaa    fts_slice  final, routed   +39.3     0          9.2     0         0      52.6%        sources with release 1.2's registers and the reset fixes; 56 min to views; sign-off 28 passed, record failed (scan_en now timed)
+r10  cdbadaa    fts_top    final, routed   +16.7     0          -4.9    0         0      71.6%        new run of the top from the sources: 43,808 cells; router 14,811, 3,258, 2,623, 48, 7, 6, 6, 0; 2 h 25 min back end
+r10  cdbadaa    fts_top    swaps           +16.6     0          -4.9    0         0      71.6%        clock swaps to a chosen 266 ps: slice pins spread 10.4 ps (45.0 before), setup swaps found none; runs/r10/record.rst
+r10  4a3b947    fts_top    sign-off        +16.7     0          -4.7    0         0      71.6%        fts_top.toml --release on the flow's top: slack failed on one input port's hold at FF (every mode)
+r11  4a3b947    both       make signoff    -         -          -       -         -      -            clean clone, started 07:14 and stopped at 07:41 in the slice's route stage to leave the machine to run r10
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.
@@ -77,4 +82,6 @@ Release 1.0 is commit 77b8c56 (tag v1.0) with the layout of run r2, whose design
 
 Release 1.1 is commit c07250b (tag v1.1) with the layout of run r4: release 1.0's slice and release 1.0's top with the clock ECO of eco/ (rows r4). Run r3 was a clean run with the clock swaps alone, whose top routed to +14.8 ps of setup and whose sign-off was stopped; the ECO's setup step was written from it. Both are recorded in runs/backend.rst, section "Release 1.1: clock ECO", with excerpts in runs/fts_top_eco1_signoff_r4.txt, runs/fts_slice_signoff_r4.txt, runs/fts_top_eco1_release_r4.txt, runs/flat_timing_r4.txt and runs/targets_r4.txt, and the diagnosis in runs/fts_top_eco1_diagnosis.rst.
 
-Release 1.2 has no release commit yet. Run r5 rebuilt release 1.1 from an empty build folder and ran release 1.2's ECO stage on it, and runs r6 to r9 ran later versions of the stages on the same build. Runs r5 and r6 routed with no violation but missed setup, run r7's detailed route did not converge, and run r8's stalled at 28 violations that stand in release 1.1's clock trunk. Run r9's first stage (commit e6ff5f8), fix stage (85e4672) and finish gave sign-off's setup +24.6 ps and hold +5.078 ps; its row's commit is that of its last stage. runs/eco2/record.rst gives each attempt, its cause and the sign-off runs.
+Release 1.2 has no release commit; its scripts run at commit 9efb40c. Run r5 rebuilt release 1.1 from an empty build folder and ran release 1.2's ECO stage on it, and runs r6 to r9 ran later versions of the stages on the same build. Runs r5 and r6 routed with no violation but missed setup, run r7's detailed route did not converge, and run r8's stalled at 28 violations that stand in release 1.1's clock trunk. Run r9's first stage (commit e6ff5f8), fix stage (85e4672) and finish gave sign-off's setup +24.6 ps and hold +5.078 ps; its row's commit is that of its last stage. runs/eco2/record.rst gives each attempt, its cause and the sign-off runs.
+
+Release 1.3 has no release commit yet. Run r10 built both levels from the sources, which now hold release 1.2's registers and the fabric reset fixes, stage by stage on one build folder, and its top missed three targets (runs/r10/record.rst). Run r11, a clean make signoff of commit 4a3b947, was stopped early.

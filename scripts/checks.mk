@@ -10,7 +10,7 @@ export TOP_DIR TOP_SIGNOFF
 # of flat timing, on its command line, never from the environment, since an outer make (make
 # signoff) exports its own values to every make below it.
 top_is = $(filter $(abspath $(1)),$(abspath $(TOP_DIR)))
-targets_slice_arrival = $(if $(call top_is,$(ECO_BUILD)),$(ECO_SLICE_ARRIVAL))
+targets_slice_arrival = $(if $(call top_is,$(ECO_BUILD)),$(shell cat $(ECO_BUILD)/slice_arrival.txt 2>/dev/null || echo missing))
 
 # flat setup at SS, and flat hold at FF inside a block and across a slice's boundary (ps), as
 # the goals of the top's sign-off

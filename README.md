@@ -8,13 +8,14 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 | Release | Commit | Layout | Change | Verdict |
 |---|---|---|---|---|
-| 1.2 | open | run r9 (attempt 4) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | SIGNOFF PASS at fts_top_eco2 on run r9's layout, built stage by stage and recorded with --record (setup +24.6 ps, hold +5.078 ps, frozen 4 of 4); no clean `make signoff` and no `--release` yet |
+| 1.3 | open | run r10 (stage by stage, not a release) | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, in a new run of the top followed by the clock and setup swaps of eco/eco.mk | not signed off: on run r10 the top misses hold at FF by 4.7 ps on one input port, setup stands at +16.7 ps against the goal of +20 ps, and the slices' clock pins spread 10.4 ps against 10 ps after the swaps (runs/r10/record.rst); no clean `make signoff` yet |
+| 1.2 | 9efb40c (no tag) | run r9 (attempt 4) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | SIGNOFF PASS at fts_top_eco2 on run r9's layout, built stage by stage and recorded with --record (setup +24.6 ps, hold +5.078 ps, frozen 4 of 4); no clean `make signoff` and no `--release`. Its RTL has the reset faults that release 1.3 mends |
 | 1.1 | c07250b (tag v1.1) | run r4 | clock ECO of release 1.0's routed top: eight threshold-voltage swaps, no cell moved, no wire changed (eco/eco.mk) | SIGNOFF PASS at fts_slice and fts_top_eco1 in a clean `make signoff` of commit 40dedbd; `--release`: SIGNOFF PASS, 32 checks |
 | 1.0 | 77b8c56 (tag v1.0) | run r2 | first release of both levels | SIGNOFF PASS at fts_slice and fts_top in a clean `make signoff` of commit e99f307; `--release`: SIGNOFF PASS at both levels |
 
-Release 1.2 lets chip software take a fabric link that still accepts commands out of service and return it later, without a fabric reset and without stranding a burst (Specification, section Links out of service; Integration, section Links out of service). The RTL and bench changes are patches in eco/eco2/, applied by make to a copy of the sources under build/, so that make still builds releases 1.0 and 1.1 from the unchanged sources. Two scripted stages, eco/link_mask_eco.tcl and eco/link_mask_fix.tcl, build the change on release 1.1's routed database: run r9 added 244 cells on sites that only fill covered, moved and removed no cell, and routed 1,290 nets again (the changed and new ones, and those whose wires crossed the new cells' sites) to no violation of the ECO's own. Three earlier attempts routed the whole top again, missed setup on small drivers, or stalled in the detailed route on wires left over the new cells; runs/eco2/record.rst gives each attempt, its cause and the figures before and after.
+Release 1.3 builds the top from the sources, which now hold release 1.2's registers, and mends two faults of release 1.2. The pins that the fabric reset gates (enqN_ready, crdN_ready, cmdN_valid, hreadyout, hresp) are gated by the raw reset and by the reset synchronizer's output, so a pulse shorter than a clock period no longer lets them take transfers before the logic behind them clears. An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after it and changes nothing, and at power-up the bus's hready must be high at one edge of the fabric reset (Interface, section Resets). scan_en is no longer held in shift mode at either level, so its tree to the scan enables is timed against its 40% budget. `make signoff` builds the top with the flow and then the swap stages of eco/eco.mk, and signs off signoff/fts_top_eco1.toml.
 
-Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS (release 1.0: 39.4 ps) and port skew at 38.96 ps, and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Release 1.0's records are runs/backend.rst and runs/index.rst. At later commits, `make fts_top-final` still builds release 1.0's top and `make fts_top-eco1` release 1.1's.
+Release 1.2's scripts and patches (eco/eco2.mk, eco/link_mask_eco.tcl, eco/link_mask_fix.tcl, eco/spef_without.py, eco/picture_eco2.tcl, eco/eco2/, designs/fts_top_eco2.json, signoff/fts_top_eco2.toml) stay in the tree but outside make and CI, since the sources already hold the change; they run at commit 9efb40c. runs/eco2/record.rst gives its attempts and figures. Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Releases 1.0 and 1.1 rebuild at their tags, since the sources at later commits hold the newer RTL.
 
 ## Targets and results
 
@@ -22,7 +23,7 @@ Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS (releas
 |---|---|---|---|
 | burst commands per cycle, all links ready | 8.0 | 8.00 | top bench test=workload, run r2 |
 | picks per slice per cycle | 2.0 | 2.00 (2.00 with one-burst VOQs) | slice bench test=workload, run s8 |
-| credit grant to burst command | at most 20 cycles | 18 | top bench test=latency, run r2 |
+| credit grant to burst command | at most 20 cycles, from the edge that takes the grant to the edge that takes the command | 19 | top bench test=latency, commit 4a3b947 (the bench counted one less before, 18 in run r2) |
 | VOQs | 8,192 | 8,192 (SLICE_VOQS 1,024) | runs/synthesis_size.rst |
 | slice cells (estimate 22,000) | 44,000 planned, 1.5 times at synthesis | 30,834 synthesized, 30,965 placed and routed | run r2 |
 | top cells without slices (estimate 14,000) | 28,000 planned, 1.5 times at synthesis | 37,436 synthesized, 43,720 routed | run r2 |
@@ -52,22 +53,24 @@ Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS (releas
 | port skew and clock slew, release 1.2 | at most 40 ps; at most 57.565 ps | 39.57 ps; 57.565 ps | goals of signoff/fts_top_eco2.toml, run r9 |
 | scan chains, release 1.2 | 8 per level, lengths within 3% | top 4,180 to 4,189 flops (0.21%), the top's own segments 940 to 944 (0.42%), nine flops added (Test, section Chains of release 1.2); all shifted on the final netlist | make scan-sim and make check-top-chains on run r9 |
 | flat timing and slices' clock pins, release 1.2 | flat setup at least +20 ps, flat hold at least +5 ps (and +5 ps across a slice boundary); slice pins within 10 ps, mean within 15 ps of 245 ps | flat setup +25.3 ps, hold +5.1 ps (inside the top); slice pins 237.4 to 244.0 ps, spread 6.6 ps, mean 240.9 ps | make flat-timing and make targets on run r9 (runs/eco2/flat_targets_r9.txt) |
+| fabric reset tests, release 1.3 | each fails on release 1.2's RTL and passes on the sources | test=reset_pulse and test=ahb_reset: their run fails on release 1.2's RTL (bench 0 of 3 runs passed there) and passes on the sources; bench 15 of 15, mutants 29 of 30 and 19 of 20, coverage 99.64% and 95.83% | top bench under signoff --only at commit 4a3b947 |
+| top setup and hold, release 1.3 | setup at least +20 ps at SS, hold at least +5.0 ps at FF, in every mode | MISS: +16.7 ps at SS (u_ahb.read_lane), -4.9 ps at FF (one input port, g_enq[2]) on the flow's report | run r10, runs/r10/record.rst |
+| slices' clock pins, release 1.3 | spread at most 10 ps at SS, mean within 15 ps of the chosen arrival (266 ps on run r10) | MISS: spread 10.4 ps, mean 266.1 ps after seven swaps (45.0 ps before) | eco/clock_eco.tcl on run r10 |
+| scan chains, release 1.3 | 8 per level, lengths within 3% | top 4,181 to 4,190 flops (0.22%), the top's own segments 941 or 942 of 7,531 flops | chain report of run r10 (Test, section Chains of fts_top) |
 
 Each figure names its run, and runs/index.rst gives every layout run with its commit. Timing figures rest on the typical-only views of the register files, so they are estimates, and so are the drop and power figures, which take each register file's power from that view.
 
 ## Building and testing
 
-The project needs the machine's sign-off command `signoff`, which judges every level, and OpenROAD, OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, GNU patch and KLayout as installed with the ASAP7 kit. `make model` needs Debian's rumur.
+The project needs the machine's sign-off command `signoff`, which judges every level, and OpenROAD, OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout as installed with the ASAP7 kit. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, release 1.2's patched sources with their lint and bench, the slice through placement, the floorplan check and the early sign-off runs |
-| `make signoff` | both levels from synthesis to GDS, both ECOs of the top, the full `signoff run` of fts_slice and of release 1.2's top (signoff/fts_top_eco2.toml), then the project's scripts on the ECO's netlists; it leaves out the sign-off of signoff/fts_top.toml and signoff/fts_top_eco1.toml, which `signoff run` takes by hand |
+| `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, the slice through placement, the top's synthesis, the floorplan check and the early sign-off runs |
+| `make signoff` | both levels from synthesis to GDS, the clock and setup swaps of the routed top (eco/eco.mk), the full `signoff run` of fts_slice and of signoff/fts_top_eco1.toml with --record, then the project's scripts on the swapped top's netlists; it leaves out the sign-off of signoff/fts_top.toml, which `signoff run` takes by hand |
 | `make lint`, `make bench` | Verilator lint at 768, 1,024 and 1,280 VOQs per slice; both benches on RTL under signoff |
-| `make eco2-sources`, `make eco2-lint`, `make eco2-synth` | release 1.2's patched copy of the sources, its lint, and its synthesis by the project's own script (files.synth of the ECO) |
-| `make fts_top-eco1`, `make fts_top-eco2` | release 1.1's clock ECO and release 1.2's functional ECO of the routed top; `make eco1-release` and `make eco2-release` link both levels of each release under build/release_eco1 and build/release_eco2 |
-| `make eco2-gate-check`, `make eco2-slew-check` | the ECO stage with a clock gate put ahead of its chosen leaf, and the fix stage with its slew swap left out, each of which must stop (runs/eco2/gate_check.txt, runs/eco2/slew_check_r9.txt) |
-| `make views`, `make pin-order`, `make chain-files` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, each read back), the pin tables and the chain files of both levels, from VIEWS_FROM, PIN_ORDER_FROM and CHAIN_SOURCE; `make signoff` takes them from build/release_eco2, so the top's come from release 1.2's ECO and the slice's from release 1.0 |
+| `make fts_top-eco1`, `make eco1-release` | the clock and setup swaps of the routed top in build/fts_top_eco1, and both levels linked under build/release_eco1 |
+| `make views`, `make pin-order`, `make chain-files` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, each read back), the pin tables and the chain files of both levels, from VIEWS_FROM, PIN_ORDER_FROM and CHAIN_SOURCE; `make signoff` takes them from build/release_eco1 |
 
 No view is committed, and every result rebuilds from the committed files. The build folder can be a link to a scratch disk.
 
@@ -77,9 +80,14 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 
 ## Open
 
-* Release 1.2 has no release commit yet. Run r9 was built stage by stage on one build folder with the stages of commits 9afe317 to 85e4672; its sign-off gave SIGNOFF PASS with --record (runs/eco2/fts_top_eco2_signoff_r9_record.txt), and the project's checks, flat timing and targets passed on it. The clean `make signoff` of one commit (about six hours at twelve threads), its --record and `signoff run signoff/fts_top_eco2.toml --release` have not run, so the fix of commit e1180f6 (the slices' clock-pin rows in make signoff's targets step) has not yet been seen in a clean run either.
-* The ECO stage's detailed route leaves 28 spacing violations between the clock trunk's wires (non-default rules) and the rails or wires beside them, on nets that it does not route; the stage lists them (runs/eco2/route_standing_r9.txt) and fails only on violations of its own. Sign-off's design rule check passed on the windows that it drew (265 of 1,323). The stage's judgement of those violations has not been seen to fail on a bad input; the fix stage's slew check has (make eco2-slew-check, runs/eco2/slew_check_r9.txt).
-* Two mutant survivors at the top, in release 1.0 and on the patched RTL. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
+* Release 1.3 has no release commit. Run r10 (runs/r10/record.rst) built it stage by stage, and its top misses three targets, so the clean `make signoff`, its --record and `signoff run signoff/fts_top_eco1.toml --release` have not run. A clean make signoff (run r11) was started and stopped in the slice's route stage. The misses, with what limits each:
+  * hold at FF, -4.7 ps in every mode on sign-off, on one input path (enq2_voq[2] to g_enq[2].u_port.held_voq[2]), whose register is clocked 41.7 ps after the port registers' mean at FF; the clock swaps judge port skew at SS only, and the swap stage has no cell left to slow on the path;
+  * setup at SS, +16.7 ps against the goal of +20 ps, on the AHB-Lite read path into u_ahb.read_lane; the setup swaps refuse every swap while the hold miss stands;
+  * the slices' clock pins, 10.4 ps of spread against 10 ps after seven clock swaps, with the east trunk half late again (45.0 ps before the swaps). Threshold-voltage swaps cannot close it on this tree; the route stage has to balance the trunk's halves on the global routes.
+* The ECO stage of release 1.2 (eco/link_mask_eco.tcl, outside make since release 1.3) judges router violations as its own or standing, and that judgement has not been seen to fail on a bad input.
+* Two mutant survivors at the top, 12 and 95. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt, rerun on the sources with all five jobs as expected) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
 * The detailed route of the top is not repeatable at twelve threads (runs r3 and r4: +14.8 and +15.4 ps of setup at SS on the flow's report).
+* The bench runs take 45 s in all against sign-off's advisory 40 s, which slows gatesim and mutants.
+* Documents that give layout figures (Integration; Test, apart from its chain tables) still give those of runs r2 and r4; make doc-figures has not run on run r10.
 
 `signoff` is the project's sign-off and is named here as a tool the project needs. No check of it was found wrong, so signoff/pending holds no 'tool:' row.
