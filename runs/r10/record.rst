@@ -29,7 +29,7 @@ Excerpt: runs/r10/fts_top_final_report_r10.txt. Picture: runs/r10/fts_top_r10.pn
 Three misses
 ------------
 
-Hold at FF. One input path misses hold by 4.7 ps at FF: enq2_voq[2] through its input buffer (BUFx2, already RVT) to g_enq[2].u_port.held_voq[2], whose clock arrives 277.0 ps at FF against the mean of 235.3 ps from which the input budget counts (runs/r10/hold_ff_r10.txt). The register stands 41.7 ps after the port registers' mean at FF, beyond sign-off's port skew of 40 ps as well, while at SS it is not the furthest. The swap stage can only make its cells slower, and none is left to slow, so it ended with one hold miss. The clock swaps judge port skew at SS alone (goal 33 ps; with a goal of 28 ps they swapped one more leaf, clkbuf_5_17__f, and the miss stayed at -4.6 ps), so the fix is a port-skew step that judges FF too, or a larger hold margin on the input ports in the route stage's repair.
+Hold at FF. One input path misses hold by 4.7 ps at FF: enq2_voq[2] through its input buffer (BUFx2, already RVT) to g_enq[2].u_port.held_voq[2], whose clock arrives 277.0 ps at FF against the mean of 235.3 ps from which the input budget counts (runs/r10/hold_ff_r10.txt). The register stands 41.7 ps after the mean from which the input budget counts at FF, while at SS it is not the furthest (sign-off's port skew, its own measure, reads 32.97 ps and passes). The swap stage can only make its cells slower, and none is left to slow, so it ended with one hold miss. The clock swaps judge port skew at SS alone (goal 33 ps; with a goal of 28 ps they swapped one more leaf, clkbuf_5_17__f, and the miss stayed at -4.6 ps), so the fix is a port-skew step that judges FF too, or a larger hold margin on the input ports in the route stage's repair.
 
 Setup. The worst setup path is the AHB-Lite read path into u_ahb.read_lane at +16.7 ps, below the release's goal of +20 ps. The setup swaps (eco/setup_eco.tcl) found no swap on it that keeps hold, with the hold miss above standing, and stopped (runs/r10/setup_eco_r10.txt). The flow's swap stage aims at +12 ps only.
 
@@ -43,4 +43,14 @@ The clock swaps of eco/clock_eco.tcl were written for release 1.0's tree and its
 Sign-off and checks
 -------------------
 
-The sign-off of signoff/fts_top.toml with --release on the flow's top (build/fts_top, before the swaps), and the project's checks on its netlists, are given below as they ended.
+`signoff run signoff/fts_top.toml --release` (-j 11, commit 4a3b947) on the flow's top (build/fts_top, before the swaps) gave SIGNOFF FAIL with 28 checks passed, among them drc (265 windows), lvs, routing, electrical, clocks (port skew 32.97 ps, clock slew 47.6 ps at TT), ir (1.37%), power (308.3 mW), equiv, gatesim, bench, coverage, mutants and faults (11 of 11). Three failed:
+
+* slack, on the one hold path above, -4.651 ps at FF in all four modes; setup is +16.6 ps at SS, and shift mode, now with scan_en timed, keeps +709.0 ps of setup at SS;
+* levels, because the slice's sign-off of this run had no --record and failed record;
+* record, on figures that the changes move on purpose (grant to command 19 cycles against 18, the masked figure not yet recorded, and the endpoints that scan_en now adds), which a run with --record writes.
+
+Excerpts: runs/r10/fts_top_signoff_r10.txt and runs/r10/fts_slice_signoff_r10.txt.
+
+The project's checks on the flow's top netlists passed (runs/r10/project_checks_r10.txt): xcheck, mbist-sim (a clean run and twelve planted faults, each setting its own FAIL bit alone), scan-sim on all eight chains, and both chain checks. Flat timing, the targets script, the views, pin order and chain files were not run on run r10, nor was the sign-off of signoff/fts_top_eco1.toml, since the swap stages ended without a final database.
+
+The next run needs the hold at the port register, the read path's setup and the trunk's balance mended in the flow before a clean make signoff.

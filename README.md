@@ -8,7 +8,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 | Release | Commit | Layout | Change | Verdict |
 |---|---|---|---|---|
-| 1.3 | open | run r10 (stage by stage, not a release) | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, in a new run of the top followed by the clock and setup swaps of eco/eco.mk | not signed off: on run r10 the top misses hold at FF by 4.7 ps on one input port, setup stands at +16.7 ps against the goal of +20 ps, and the slices' clock pins spread 10.4 ps against 10 ps after the swaps (runs/r10/record.rst); no clean `make signoff` yet |
+| 1.3 | open | run r10 (stage by stage, not a release) | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, in a new run of the top followed by the clock and setup swaps of eco/eco.mk | not signed off: on run r10 the top misses hold at FF by 4.651 ps on one input port, setup stands at +16.6 ps against the goal of +20 ps, and the slices' clock pins spread 10.4 ps against 10 ps after the swaps (runs/r10/record.rst); no clean `make signoff` yet |
 | 1.2 | 9efb40c (no tag) | run r9 (attempt 4) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | SIGNOFF PASS at fts_top_eco2 on run r9's layout, built stage by stage and recorded with --record (setup +24.6 ps, hold +5.078 ps, frozen 4 of 4); no clean `make signoff` and no `--release`. Its RTL has the reset faults that release 1.3 mends |
 | 1.1 | c07250b (tag v1.1) | run r4 | clock ECO of release 1.0's routed top: eight threshold-voltage swaps, no cell moved, no wire changed (eco/eco.mk) | SIGNOFF PASS at fts_slice and fts_top_eco1 in a clean `make signoff` of commit 40dedbd; `--release`: SIGNOFF PASS, 32 checks |
 | 1.0 | 77b8c56 (tag v1.0) | run r2 | first release of both levels | SIGNOFF PASS at fts_slice and fts_top in a clean `make signoff` of commit e99f307; `--release`: SIGNOFF PASS at both levels |
@@ -54,9 +54,9 @@ Release 1.2's scripts and patches (eco/eco2.mk, eco/link_mask_eco.tcl, eco/link_
 | scan chains, release 1.2 | 8 per level, lengths within 3% | top 4,180 to 4,189 flops (0.21%), the top's own segments 940 to 944 (0.42%), nine flops added (Test, section Chains of release 1.2); all shifted on the final netlist | make scan-sim and make check-top-chains on run r9 |
 | flat timing and slices' clock pins, release 1.2 | flat setup at least +20 ps, flat hold at least +5 ps (and +5 ps across a slice boundary); slice pins within 10 ps, mean within 15 ps of 245 ps | flat setup +25.3 ps, hold +5.1 ps (inside the top); slice pins 237.4 to 244.0 ps, spread 6.6 ps, mean 240.9 ps | make flat-timing and make targets on run r9 (runs/eco2/flat_targets_r9.txt) |
 | fabric reset tests, release 1.3 | each fails on release 1.2's RTL and passes on the sources | test=reset_pulse and test=ahb_reset: their run fails on release 1.2's RTL (bench 0 of 3 runs passed there) and passes on the sources; bench 15 of 15, mutants 29 of 30 and 19 of 20, coverage 99.64% and 95.83% | top bench under signoff --only at commit 4a3b947 |
-| top setup and hold, release 1.3 | setup at least +20 ps at SS, hold at least +5.0 ps at FF, in every mode | MISS: +16.7 ps at SS (u_ahb.read_lane), -4.9 ps at FF (one input port, g_enq[2]) on the flow's report | run r10, runs/r10/record.rst |
+| top setup and hold, release 1.3 | setup at least +20 ps at SS, hold at least +5.0 ps at FF, in every mode | MISS: +16.6 ps at SS (u_ahb.read_lane), -4.651 ps at FF in every mode (one input port, g_enq[2]); every other check of the flow's top passed but levels and record (drc, lvs, electrical, clocks with port skew 32.97 ps and clock slew 47.6 ps, ir 1.37%, gatesim, faults 11 of 11) | signoff run signoff/fts_top.toml --release on run r10 (runs/r10/fts_top_signoff_r10.txt) |
 | slices' clock pins, release 1.3 | spread at most 10 ps at SS, mean within 15 ps of the chosen arrival (266 ps on run r10) | MISS: spread 10.4 ps, mean 266.1 ps after seven swaps (45.0 ps before) | eco/clock_eco.tcl on run r10 |
-| scan chains, release 1.3 | 8 per level, lengths within 3% | top 4,181 to 4,190 flops (0.22%), the top's own segments 941 or 942 of 7,531 flops | chain report of run r10 (Test, section Chains of fts_top) |
+| scan chains and MBIST, release 1.3 | 8 per level, lengths within 3%; MBIST passes and flags a planted fault | top 4,181 to 4,190 flops (0.22%), the top's own segments 941 or 942 of 7,531 flops, all shifted; MBIST clean and twelve planted faults, each its own FAIL bit alone | make scan-sim, make mbist-sim and the chain checks on run r10's flow top (runs/r10/project_checks_r10.txt) |
 
 Each figure names its run, and runs/index.rst gives every layout run with its commit. Timing figures rest on the typical-only views of the register files, so they are estimates, and so are the drop and power figures, which take each register file's power from that view.
 
@@ -81,8 +81,8 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 ## Open
 
 * Release 1.3 has no release commit. Run r10 (runs/r10/record.rst) built it stage by stage, and its top misses three targets, so the clean `make signoff`, its --record and `signoff run signoff/fts_top_eco1.toml --release` have not run. A clean make signoff (run r11) was started and stopped in the slice's route stage. The misses, with what limits each:
-  * hold at FF, -4.7 ps in every mode on sign-off, on one input path (enq2_voq[2] to g_enq[2].u_port.held_voq[2]), whose register is clocked 41.7 ps after the port registers' mean at FF; the clock swaps judge port skew at SS only, and the swap stage has no cell left to slow on the path;
-  * setup at SS, +16.7 ps against the goal of +20 ps, on the AHB-Lite read path into u_ahb.read_lane; the setup swaps refuse every swap while the hold miss stands;
+  * hold at FF, -4.651 ps in every mode on sign-off, on one input path (enq2_voq[2] to g_enq[2].u_port.held_voq[2]), whose register is clocked 41.7 ps after the port registers' mean at FF; the clock swaps judge port skew at SS only, and the swap stage has no cell left to slow on the path;
+  * setup at SS, +16.6 ps against the goal of +20 ps, on the AHB-Lite read path into u_ahb.read_lane; the setup swaps refuse every swap while the hold miss stands;
   * the slices' clock pins, 10.4 ps of spread against 10 ps after seven clock swaps, with the east trunk half late again (45.0 ps before the swaps). Threshold-voltage swaps cannot close it on this tree; the route stage has to balance the trunk's halves on the global routes.
 * The ECO stage of release 1.2 (eco/link_mask_eco.tcl, outside make since release 1.3) judges router violations as its own or standing, and that judgement has not been seen to fail on a bad input.
 * Two mutant survivors at the top, 12 and 95. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt, rerun on the sources with all five jobs as expected) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
