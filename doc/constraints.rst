@@ -125,4 +125,6 @@ flow.sdc holds the functional constraints of its level with test_mode at 0 and n
 
 Before the clock tree, at_mean_arrival gives the plain -clock, and the port delays count from the ideal clock edge. After the tree the flow sets ::clock_tree_built to 1 and sources flow.sdc again, ahead of timing repair. The port delays then count from the register nearest the mean clock arrival at every corner, as at sign-off.
 
+The top's route stage repairs hold on the global routes with the minimum delay of the fabric's data inputs (enqueue, credit, cmdN_ready, AHB-Lite and scan_in) set 25 ps below the budget's 0 ps. The global routes read the long wires from those inputs' buffers to their registers as much as 15 ps slower at FF than the extraction after detailed routing, which would hide a hold miss. The stage's own hold figures count that margin, and later stages read flow.sdc as written.
+
 abstract.sdc is read when the slice's timing views are written, one corner a session. Once ::clock_tree_built is 1 it propagates the clock, so that the views carry the slice's clock tree. It sets no driving cell, because the timing model would add the clock port's driving cell into every arc, and no derate or uncertainty, since the top applies its own to the view's arcs. Each view gives every data input a max_transition of 100 ps. The slice is timed behind a BUFx2 on each input, and the model's setup and hold constraints do not depend on the input's slew, so the limit makes the top's repair buffer any net that would reach a slice input with a slower edge, and the top's sign-off judges it.

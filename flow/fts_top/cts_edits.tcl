@@ -158,3 +158,36 @@ while {$removed} {
     }
   }
 }
+
+# slice trunk on the root's rule
+# On run r10's global routes the east trunk segment ran 42 um on M2 and 29 um on M3 round the
+# crossbar's wiring, and the east slices' clock pins arrived 48 ps after the west ones. With the
+# rule that the tree builder gives the root's net (double spacing), both halves ran on M4 and M5
+# and the pins spread 10 ps on the same global routes. The nets from each slice clock pin up to
+# the first net that has a rule take that net's rule.
+set trunk_nets {}
+set trunk_rule NULL
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm fabric_clk] getNet]
+  while {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    if {$net ni $trunk_nets} {
+      lappend trunk_nets $net
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "[$net getName] reaches no net with a rule"
+    }
+    set net [input_net $driver]
+  }
+  if {$net eq "NULL"} {
+    error "no net with a rule above [$inst getName]'s clock pin"
+  }
+  set trunk_rule [$net getNonDefaultRule]
+}
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "[llength $trunk_nets] slice trunk nets on rule [$trunk_rule getName]"

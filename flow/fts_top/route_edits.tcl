@@ -292,3 +292,114 @@ check_placement -verbose
 global_connect
 
 global_route -end_incremental -congestion_report_file $build/8_edits_congestion.rpt
+
+estimate_parasitics -global_routing
+
+proc clock_driver {pin} {
+  set found [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $found] == 0} {
+    return ""
+  }
+  return [get_cells -of_objects $found]
+}
+
+# slew and load repair ahead of the leaf edit below, as the stage's own repair does it
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# leaves of the worst setup paths clocked later
+# On run r10 the AHB-Lite read path into u_ahb.read_lane ended at +16.7 ps with every cell on it
+# at SLVT, while the registers of its leaf launch nothing with less than 90 ps to spare. A leaf
+# whose registers capture a path that fails here, ahead of timing repair, and launch none under
+# the floor, gets a buffer ahead of its leaf buffer, if they are clocked ahead of the registers'
+# mean, which the port budgets count from. The stage's hold repair then takes the hold it costs.
+set skew_buffer BUFx4_ASAP7_75t_R
+set skew_launch_floor 60
+set skew_leaves_max 8
+set dbu [$block getDbUnitsPerMicron]
+set late_arrivals {}
+foreach pin [all_registers -clock fabric_clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    lappend late_arrivals $arrival
+  }
+}
+set skew_mean [expr {[tcl::mathop::+ {*}$late_arrivals] / double([llength $late_arrivals])}]
+set leaves {}
+set judged {}
+# a path end is gone after the next timing query, so the endpoints are taken first
+set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack] {get_property $path_end endpoint}]
+foreach endpoint $endpoints {
+  if {[get_property $endpoint is_port]} {
+    continue
+  }
+  set clock_pin {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set clock_pin $pin
+    }
+  }
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set leaf [clock_driver $clock_pin]
+  if {$leaf eq "" || ![string match clkbuf_leaf_* [get_full_name $leaf]] || [get_full_name $leaf] in $judged} {
+    continue
+  }
+  lappend judged [get_full_name $leaf]
+  set launch 1e9
+  foreach sink [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $launch} {
+        set launch $slack
+      }
+    }
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival > $skew_mean} {
+    puts [format "%s: its registers are clocked at %.1f ps, after the mean, so it stays" [get_full_name $leaf] $arrival]
+    continue
+  }
+  if {$launch < $skew_launch_floor} {
+    puts [format "%s: its registers launch paths at %.1f ps, under the floor, so it stays" [get_full_name $leaf] $launch]
+    continue
+  }
+  lappend leaves [get_full_name $leaf]
+  if {[llength $leaves] >= $skew_leaves_max} {
+    break
+  }
+}
+global_route -start_incremental
+set index 0
+foreach name $leaves {
+  set before [get_property [get_pins $name/A] arrival_max_rise]
+  lassign [[$block findInst $name] getLocation] x y
+  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $name/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_skew_${index}_ -net_name clknet_skew_${index}_
+  puts [format "%s: clocked later by %s, its input at %.1f ps" $name $skew_buffer $before]
+  incr index
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach name $leaves {
+  puts [format "%s: input at %.1f ps on the global routes" $name [get_property [get_pins $name/A] arrival_max_rise]]
+}
+
+# hold of the data inputs with more margin
+# On run r10's global routes the wire from enq2_voq[2]'s input buffer to its register read
+# 26.6 ps at FF and 11.4 ps once extracted, so that hold path went from +17.8 ps to -4.9 ps.
+# The stage's hold repair takes the fabric's data inputs 25 ps earlier than their budget, and
+# so do its own hold figures; later stages read the SDC again.
+set input_hold_margin 25
+set data_inputs [get_ports {enq?_valid enq?_voq* enq?_bytes* crd?_valid crd?_voq* crd?_cells* cmd?_ready
+  hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
+if {[info commands at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set_input_delay -min -$input_hold_margin {*}[at_mean_arrival fabric_clk] $data_inputs

@@ -7,8 +7,10 @@ set spine 54.0
 set north_band 10.8
 set slice_halo_x 5.4
 set slice_halo_y 0.54
+# The address pins stand next to the middle, where placement puts the AHB-Lite registers: with
+# them at the west end, the read path into u_ahb.read_lane crossed 240 um of the north band.
 set north_order {
-  hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp
+  hwdata* hprot* hburst* hsize* hwrite htrans* haddr* hsel hready hreadyout hrdata* hresp
   tck tms tdi tdo trst_n scan_in* scan_out* scan_en test_mode
 }
 set reset_port fabric_rst_n
