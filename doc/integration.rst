@@ -38,7 +38,7 @@ u_slice7  3       south  368.064, 9.18    FS
 Pins
 ----
 
-All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west, in run r2 (make doc-figures), the same as in run b8.
+All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west. The south edge's are those of run r2 (make doc-figures), and the north edge's those of release 1.3, read from run r12's floorplan, where the AHB-Lite address pins stand next to the middle of the edge.
 
 =====  ====  ==============================================================  ================
 Edge   Pins  Contents                                                        From and to (um)
@@ -54,18 +54,21 @@ south  593   enqueue, credit and command ports in four groups, fabric_rst_n  2.6
    * - North edge, west to east
      - Pins
      - From and to (um)
-   * - hsel, haddr, htrans, hwrite, hsize, hburst, hprot
-     - 46
-     - 2.028 to 162.444
    * - hwdata
      - 32
-     - 165.996 to 273.324
-   * - fabric_clk, within the hwdata pins at the middle of the edge
+     - 2.028 to 112.524
+   * - hprot, hburst, hsize, hwrite, htrans
+     - 13
+     - 116.124 to 158.892
+   * - haddr
+     - 32
+     - 162.444 to 269.772
+   * - fabric_clk, within the haddr pins at the middle of the edge
      - 1
      - 241.068
-   * - hready, hreadyout, hrdata, hresp
-     - 35
-     - 276.924 to 398.124
+   * - hsel, hready, hreadyout, hrdata, hresp
+     - 36
+     - 273.324 to 398.124
    * - tck, tms, tdi, tdo, trst_n
      - 5
      - 401.676 to 415.932

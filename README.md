@@ -67,7 +67,7 @@ The project needs the machine's sign-off command `signoff`, which judges every l
 | Command | What it does |
 |---|---|
 | `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, the slice through placement, the top's synthesis, the floorplan check and the early sign-off runs |
-| `make signoff` | both levels from synthesis to GDS, the clock and setup swaps of the routed top (eco/eco.mk), the release run of each level (`signoff run` of fts_slice and of signoff/fts_top_eco1.toml with --record and --release, so that the planted faults run and an open item fails), then the project's scripts on the swapped top's netlists; it leaves out the sign-off of signoff/fts_top.toml, which `signoff run` takes by hand |
+| `make signoff` | both levels from synthesis to GDS, the clock and setup swaps of the routed top (eco/eco.mk), the full `signoff run` of fts_slice and of signoff/fts_top_eco1.toml with --record, then the project's scripts on the swapped top's netlists; each level's release run (`signoff run` with --release, which compares its figures with the record and runs the planted faults) follows as a run of its own, since sign-off writes the record only in a run without --release; it leaves out the sign-off of signoff/fts_top.toml, which `signoff run` takes by hand |
 | `make lint`, `make bench` | Verilator lint at 768, 1,024 and 1,280 VOQs per slice; both benches on RTL under signoff |
 | `make fts_top-eco1`, `make eco1-release` | the clock and setup swaps of the routed top in build/fts_top_eco1, and both levels linked under build/release_eco1 |
 | `make views`, `make pin-order`, `make chain-files` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, each read back), the pin tables and the chain files of both levels, from VIEWS_FROM, PIN_ORDER_FROM and CHAIN_SOURCE; `make signoff` takes them from build/release_eco1 |
