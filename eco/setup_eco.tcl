@@ -24,7 +24,7 @@ proc say {text} {
 say "setup step of the clock ECO on $::env(INPUT_DB) with $::env(ECO_SPEF), func mode, corners $corners"
 
 # cells of the path's data part that can take another flavour: no register, latch, clock
-# gate or slice
+# gate, slice or clock buffer (a path that a slice launches starts on the slice's clock)
 proc data_cells {end} {
   set cells {}
   foreach pin [lrange [[$end path] pins] 1 end] {
@@ -33,6 +33,10 @@ proc data_cells {end} {
     }
     set inst [$pin instance]
     set master [get_property $inst ref_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {_ASAP7_75t_(L|R)$} $master]} {
       continue
     }

@@ -6,13 +6,13 @@ fts_slice,cell_area_um2,3939.57
 fts_slice,core_area_um2,10092.9
 fts_slice,die_area_um2,10311.9
 fts_slice,excepted_endpoints,0
-fts_slice,exceptions,8
+fts_slice,exceptions,7
 fts_slice,hold_slack_ns,0.009188
 fts_slice,period_ns,1.111
 fts_slice,power_mw,36.4935
 fts_slice,setup_slack_ns,0.039289
 fts_slice,synth_cells,30834
-fts_slice,timed_endpoints,29500
+fts_slice,timed_endpoints,32742
 fts_slice,wire_length_um,174947
 fts_top,bench_commands_per_cycle,8
 fts_top,bench_cycles,9431
