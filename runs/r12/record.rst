@@ -42,7 +42,7 @@ Excerpts: grt_report_r12.txt, slice_pins_grt_r12.txt, fts_top_final_report_r12.t
 
 The top's back end took from 16:56 to 19:50: floorplan to global route 50 minutes, detailed routing 1 h 55 min (beside the slice's sign-off), and the swap and finish stages 15 minutes. Setup gained less from extraction than in run r10 (+8.0 ps on the global routes, +13.9 ps extracted, against -16.3 and +16.7 ps), and the worst path is now the scan input of lockup latch g_scan[3], from wire19813's long wire.
 
-The clock swaps (eco/clock_eco.tcl) chose 269 ps, the top registers' median of 426.0 ps less 157 ps, and brought the slices' clock pins from a spread of 33.8 ps to 6.2 ps with seven swaps, mean 261.2 ps. The port registers stand within 34.7 ps of their mean at SS. The setup step (eco/setup_eco.tcl) then took the worst setup from +13.1 to +26.0 ps with four swaps to SLVT, hold at FF staying at +6.2 ps. Its first run on this layout also swapped clkbuf_slice_column_3, a clock buffer on the launch side of a path from slice 7, which would have moved two slices' clock pins after the clock swaps had placed them; the step now leaves out every cell that drives a clock net, and its second run swapped wire20725 on that path instead, with the same result for setup. Excerpt: swaps_r12.txt. Figures of the swaps are those of the flow's extraction; the finish stage extracts again.
+The clock swaps (eco/clock_eco.tcl) chose 269 ps, the top registers' median of 426.0 ps less 157 ps, and brought the slices' clock pins from a spread of 33.8 ps to 6.2 ps with seven swaps, mean 261.2 ps. The port registers stand within 34.7 ps of their mean at SS. The setup step (eco/setup_eco.tcl) then took the worst setup from +13.1 to +26.0 ps with four swaps to SLVT, hold at FF staying at +6.2 ps. Its first run on this layout also swapped clkbuf_slice_column_3, a clock buffer on the launch side of a path from slice 7, which would have moved two slices' clock pins after the clock swaps had placed them; the step now leaves out every cell that drives a clock net, and its second run swapped wire20725 on that path instead, with the same result for setup. Excerpt: swaps_r12.txt. The finish stage's extraction of the swapped top gave the same setup of +26.0 ps at SS and hold of +6.2 ps at FF (fts_top_eco1_final_report_r12.txt). Picture of the flow's top: fts_top_r12.png.
 
 Not run
 -------
