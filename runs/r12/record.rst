@@ -47,4 +47,4 @@ The clock swaps (eco/clock_eco.tcl) chose 269 ps, the top registers' median of 4
 Not run
 -------
 
-The sign-off of signoff/fts_top_eco1.toml, the project's checks, flat timing and the targets script have not run on run r12, nor has the release run of either level. The slice's sign-off with --record on run r10's slice (commit 93cccdc, -j 3) gave SIGNOFF PASS with 28 checks, and recorded its 15 figures in runs/signoff.csv, among them 32,742 timed endpoints and 7 exceptions now that scan_en is timed in shift mode. An attempt to give make signoff each level's release run in the same run as --record failed at once on the slice, since sign-off writes the record only in a run of its own (SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own).
+`signoff run signoff/fts_top_eco1.toml --only slack,clocks` (-j 12, 16 minutes) on the swapped top passed slack in 72 of 72 items, with setup +22.681 ps at SS and hold +6.246 ps at FF in every mode, and clocks in 32 of 32, with port skew 33.54 ps and clock slew 48.0 ps at TT (fts_top_eco1_slack_clocks_r12.txt). These meet the release's goals of +20 ps, +5 ps, 40 ps and 57.565 ps, which the goals check itself did not judge in a run with --only. The full sign-off of signoff/fts_top_eco1.toml, the project's checks, flat timing and the targets script have not run on run r12, nor has the release run of either level. The slice's sign-off with --record on run r10's slice (commit 93cccdc, -j 3) gave SIGNOFF PASS with 28 checks, and recorded its 15 figures in runs/signoff.csv, among them 32,742 timed endpoints and 7 exceptions now that scan_en is timed in shift mode. An attempt to give make signoff each level's release run in the same run as --record failed at once on the slice, since sign-off writes the record only in a run of its own (SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own).

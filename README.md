@@ -8,7 +8,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 | Release | Commit | Layout | Change | Verdict |
 |---|---|---|---|---|
-| 1.3 | open | run r12 (development, not a release) | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, the top's flow changed for run r10's misses (commit 999a618), followed by the clock and setup swaps of eco/eco.mk | not signed off: no clean `make signoff` and no release run yet; on run r12 the flow's top routed clean with setup +13.9 ps at SS and hold +6.2 ps at FF, and the swaps gave setup +26.0 ps and the slices' clock pins 6.2 ps apart (runs/r12/record.rst), not yet signed off |
+| 1.3 | open | run r12 (development, not a release) | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, the top's flow changed for run r10's misses (commit 999a618), followed by the clock and setup swaps of eco/eco.mk | not signed off: no clean `make signoff` and no release run yet; on run r12 the flow's top routed clean with setup +13.9 ps at SS and hold +6.2 ps at FF, and the swaps gave the slices' clock pins 6.2 ps apart; sign-off's slack and clocks alone (--only) passed with setup +22.681 ps, hold +6.246 ps, port skew 33.54 ps (runs/r12/record.rst); no full sign-off |
 | 1.2 | 9efb40c (no tag) | run r9 (attempt 4) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | SIGNOFF PASS at fts_top_eco2 on run r9's layout, built stage by stage and recorded with --record (setup +24.6 ps, hold +5.078 ps, frozen 4 of 4); no clean `make signoff` and no `--release`. Its RTL has the reset faults that release 1.3 mends |
 | 1.1 | c07250b (tag v1.1) | run r4 | clock ECO of release 1.0's routed top: eight threshold-voltage swaps, no cell moved, no wire changed (eco/eco.mk) | SIGNOFF PASS at fts_slice and fts_top_eco1 in a clean `make signoff` of commit 40dedbd; `--release`: SIGNOFF PASS, 32 checks |
 | 1.0 | 77b8c56 (tag v1.0) | run r2 | first release of both levels | SIGNOFF PASS at fts_slice and fts_top in a clean `make signoff` of commit e99f307; `--release`: SIGNOFF PASS at both levels |
@@ -80,7 +80,7 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 
 ## Open
 
-* Release 1.3 has no release commit, and its clean `make signoff`, its --record and the release runs (`signoff run ... --release` of fts_slice and of signoff/fts_top_eco1.toml) have not run. Run r10 missed three targets on the top: hold at FF on one input port (-4.651 ps on sign-off), setup at SS on the AHB-Lite read path (+16.6 ps against +20 ps) and the slices' clock pins (10.4 ps of spread against 10 ps after the swaps). Commit 999a618 changes the top's flow for each (runs/r12/record.rst): the slice clock trunk on the root's rule, the route stage's hold repair with the data inputs 25 ps early, and the AHB-Lite address pins next to the middle of the north edge. Run r12, a development run of that flow in run r10's build folder, is the only layout with the changes so far; its top routed clean with setup +13.9 ps at SS and hold +6.2 ps at FF on the flow's extraction, and after the swaps setup stood at +26.0 ps, hold at +6.2 ps, the slices' clock pins within 6.2 ps (mean 261.2 ps against the chosen 269 ps) and the port registers within 34.7 ps of their mean, all on the flow's extraction. Its top has not been signed off, and flat timing, the targets script and the project's checks have not run on it. The slice of run r10 passed its sign-off with --record (commit 93cccdc, runs/r12/fts_slice_signoff_r12.txt). The setup step of the swaps now leaves clock buffers alone (commit eebe311).
+* Release 1.3 has no release commit, and its clean `make signoff`, its --record and the release runs (`signoff run ... --release` of fts_slice and of signoff/fts_top_eco1.toml) have not run. Run r10 missed three targets on the top: hold at FF on one input port (-4.651 ps on sign-off), setup at SS on the AHB-Lite read path (+16.6 ps against +20 ps) and the slices' clock pins (10.4 ps of spread against 10 ps after the swaps). Commit 999a618 changes the top's flow for each (runs/r12/record.rst): the slice clock trunk on the root's rule, the route stage's hold repair with the data inputs 25 ps early, and the AHB-Lite address pins next to the middle of the north edge. Run r12, a development run of that flow in run r10's build folder, is the only layout with the changes so far; its top routed clean with setup +13.9 ps at SS and hold +6.2 ps at FF on the flow's extraction, and after the swaps setup stood at +26.0 ps, hold at +6.2 ps, the slices' clock pins within 6.2 ps (mean 261.2 ps against the chosen 269 ps) and the port registers within 34.7 ps of their mean, all on the flow's extraction. `signoff run signoff/fts_top_eco1.toml --only slack,clocks` on it passed both checks: setup +22.681 ps at SS and hold +6.246 ps at FF in every mode, port skew 33.54 ps, clock slew 48.0 ps. Its full sign-off, flat timing, the targets script and the project's checks have not run on it. The slice of run r10 passed its sign-off with --record (commit 93cccdc, runs/r12/fts_slice_signoff_r12.txt). The setup step of the swaps now leaves clock buffers alone (commit eebe311).
 * A clean `make signoff` (about 5 h 15 min: slice 1 h, top 2 h 40 min, swaps 20 min, the top's sign-off 80 min) and the top's release run (about 80 min) are longer together than one six-hour working window, and sign-off writes the record only in a run without --release, so the two cannot be one run.
 * The ECO stage of release 1.2 (eco/link_mask_eco.tcl, outside make since release 1.3) judges router violations as its own or standing, and that judgement has not been seen to fail on a bad input.
 * Two mutant survivors at the top, 12 and 95. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt, rerun on the sources with all five jobs as expected) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
