@@ -32,22 +32,23 @@ fts_top,synth_cells,37436
 fts_top,timed_endpoints,69213
 fts_top,wire_length_um,666469
 fts_top_eco1,bench_commands_per_cycle,8
+fts_top_eco1,bench_commands_per_cycle_masked,7
 fts_top_eco1,bench_cycles,9431
-fts_top_eco1,bench_grant_to_command_cycles,18
-fts_top_eco1,bench_max_grant_to_command_cycles,18
-fts_top_eco1,cell_area_um2,6637.82
+fts_top_eco1,bench_grant_to_command_cycles,19
+fts_top_eco1,bench_max_grant_to_command_cycles,19
+fts_top_eco1,cell_area_um2,6722.49
 fts_top_eco1,core_area_um2,124683
 fts_top_eco1,die_area_um2,125484
-fts_top_eco1,excepted_endpoints,1610
-fts_top_eco1,exceptions,17
-fts_top_eco1,hold_slack_ns,0.005049
+fts_top_eco1,excepted_endpoints,1612
+fts_top_eco1,exceptions,16
+fts_top_eco1,hold_slack_ns,0.006246
 fts_top_eco1,max_delays_ns,1
 fts_top_eco1,period_ns,1.111
-fts_top_eco1,power_mw,308.261
-fts_top_eco1,setup_slack_ns,0.026123
-fts_top_eco1,synth_cells,37436
-fts_top_eco1,timed_endpoints,69213
-fts_top_eco1,wire_length_um,666453
+fts_top_eco1,power_mw,308.358
+fts_top_eco1,setup_slack_ns,0.022681
+fts_top_eco1,synth_cells,37377
+fts_top_eco1,timed_endpoints,76840
+fts_top_eco1,wire_length_um,684651
 fts_top_eco2,bench_commands_per_cycle,8
 fts_top_eco2,bench_commands_per_cycle_masked,7
 fts_top_eco2,bench_cycles,9431
