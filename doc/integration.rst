@@ -1,24 +1,24 @@
 Integration
 ===========
 
-fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of release 1.1, the layout of run r4: one make signoff on a clean clone of commit 40dedbd, which rebuilt release 1.0's layout of both levels, ran the clock ECO on the routed top (eco/) and ran the sign-off of the slice and of the ECO's top, unless a table names another source. The clocks, port budgets and supplies are run r4's. The outline, pins, routing layers and slice abstract give the figures of run r2, the layout of release 1.0 (commit 77b8c56, tag v1.0), which run r4 rebuilt with the same floorplan, pins and slice: make doc-figures gave the same pin tables, floorplan rows and slice figures on both runs. The ECO changes the threshold-voltage flavour of eight cells of the top and no wire, place or pin. The wire lengths by layer are run r2's; run r4's detailed route may differ from them slightly, since the router's result varies between runs. Figures credited to make doc-figures come from static timing of the named run's layouts and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
+fts_top is delivered as a hard block with its LEF abstract, timing views and GDS, and the fabric ingress processor places one in each of its two ingress cores. Its signal pins are on M5 at the north and south edges, its supply pins are M9 straps over the whole block, and it routes no signal above M7. The figures below are those of release 1.3, the layout of run r13, unless a table names another source. Run r13 is one make signoff on a clean clone of commit d02d9ee, which built both levels from the sources, ran the clock and setup swaps of the ECO on the routed top and signed off the slice and the swapped top. The swaps change the threshold-voltage flavour of eleven cells of the top (seven clock buffers and four cells on data paths) and no wire, place or pin. Figures credited to make doc-figures come from static timing of run r13's released layouts and parasitics in OpenROAD with the project's func-mode constraints at SS and FF.
 
 Outline
 -------
 
-=======================  ===========================================  ====================
+=======================  ===========================================  =====================
 Item                     Value                                        Source
-=======================  ===========================================  ====================
-die                      482.112 x 260.28 um, 125,484 um2             run r2
-core                     481.032 x 259.2 um, 0.54 um in from the die  run r2
-aspect ratio             1.85                                         run r2, make targets
-slice                    111.024 x 92.88 um, eight instances          run r2
-channels between slices  10.8 um                                      run r2, make targets
-spine between the rows   54.0 um                                      run r2, make targets
-south band               9.18 um from the die edge to the south row   run r2
-north band               11.34 um from the north row to the die edge  run r2
-utilization              71.6% of the core, macros included           run r2, make targets
-=======================  ===========================================  ====================
+=======================  ===========================================  =====================
+die                      482.112 x 260.28 um, 125,484 um2             run r13
+core                     481.032 x 259.2 um, 0.54 um in from the die  run r13
+aspect ratio             1.85                                         run r13, make targets
+slice                    111.024 x 92.88 um, eight instances          run r13
+channels between slices  10.8 um                                      run r13, make targets
+spine between the rows   54.0 um                                      run r13, make targets
+south band               9.18 um from the die edge to the south row   run r13
+north band               11.34 um from the north row to the die edge  run r13
+utilization              71.6% of the core, macros included           run r13, make targets
+=======================  ===========================================  =====================
 
 Column j holds slice 2j in the north row, placed without rotation, and slice 2j + 1 in the south row, mirrored top to bottom, so that the pins of both rows face the spine.
 
@@ -38,7 +38,7 @@ u_slice7  3       south  368.064, 9.18    FS
 Pins
 ----
 
-All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west. The south edge's are those of run r2 (make doc-figures), and the north edge's those of release 1.3, read from run r12's floorplan, where the AHB-Lite address pins stand next to the middle of the edge.
+All 730 signal pins are on M5, each 0.024 um wide and 0.384 um deep, on the north and south edges. The east and west edges carry no pin. Positions are the pin centres along the edge from the west (make doc-figures on run r13). The AHB-Lite address pins stand next to the middle of the north edge.
 
 =====  ====  ==============================================================  ================
 Edge   Pins  Contents                                                        From and to (um)
@@ -91,42 +91,42 @@ Each group lies above its column of slices, and fabric_rst_n enters in the chann
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
 
-The order of the south edge is checked by the pin-order script, scripts/pin_order.py, against the interface groups: group j above column j holds cmd(2j), enq(j), cmd(2j+1) and crd(j), west to east. Each port keeps its valid, ready and data pins together. The same script checks the slice's edge: every signal pin of fts_slice stands on its south edge in the group order of the slice's floorplan settings (fabric_clk, rst_n, slice_id, clear_done, enq, crd, sw, dsc0, dsc1, acc, cfg, bist, scan_in, scan_out, scan_en, test_mode, west to east), each bus in one run with its bits ascending. It was seen to fail on the slice's final DEF with fabric_clk and test_mode swapped and with two bits of sw_rdata swapped (layout of run r2).
+The order of the south edge is checked by the pin-order script, scripts/pin_order.py, against the interface groups: group j above column j holds cmd(2j), enq(j), cmd(2j+1) and crd(j), west to east. Each port keeps its valid, ready and data pins together. The same script checks the slice's edge: every signal pin of fts_slice stands on its south edge in the group order of the slice's floorplan settings (fabric_clk, rst_n, slice_id, clear_done, enq, crd, sw, dsc0, dsc1, acc, cfg, bist, scan_in, scan_out, scan_en, test_mode, west to east), each bus in one run with its bits ascending. Both levels pass it on the layouts of run r13. It was seen to fail on the slice's final DEF with fabric_clk and test_mode swapped and with two bits of sw_rdata swapped (layout of run r2).
 
 Clocks
 ------
 
 fabric_clk enters at the middle of the north edge and drives one tree, which feeds the top's registers and the clock pins of the eight slices. Each slice has its own tree behind its clock pin. tck enters on the north edge at 401.676 um and drives a separate tree for the TAP. Both are driven in the constraints by BUFx2_ASAP7_75t_R.
 
-==============================================  ========================  ====================
+==============================================  ========================  =====================
 Figure                                          Value                     Source
-==============================================  ========================  ====================
-insertion delay of the top, SS                  308.0 to 439.3 ps         run r4, make targets
-mean port register arrival, SS / TT / FF        375.4 / 288.4 / 239.8 ps  run r4
-port registers about their mean arrival, SS     within 35.5 ps (1,909)    run r4
-setup skew counting the slices' clock pins, SS  212.2 ps                  run r4, make targets
-clock slew at the top's registers, TT           57.6 ps (60 ps allowed)   run r4
-insertion delay inside the slice, SS            170.9 to 218.8 ps         run r4, make targets
-mean register arrival inside the slice, SS      191.2 ps                  run r4
-tck mean port register arrival, SS / TT / FF    146.6 / 112.0 / 93.4 ps   run r4
-==============================================  ========================  ====================
+==============================================  ========================  =====================
+insertion delay of the top, SS                  353.1 to 461.6 ps         run r13, make targets
+mean port register arrival, SS / TT / FF        398.0 / 305.5 / 254.1 ps  run r13, clocks check
+port registers about their mean arrival, SS     within 33.5 ps (1,920)    run r13, clocks check
+setup skew counting the slices' clock pins, SS  220.5 ps                  run r13, make targets
+clock slew at the top's registers, TT           48.0 ps (60 ps allowed)   run r13, clocks check
+insertion delay inside the slice, SS            170.9 to 218.8 ps         run r13, make targets
+mean register arrival inside the slice, SS      191.2 ps                  run r13, clocks check
+tck mean port register arrival, SS / TT / FF    150.6 / 116.6 / 98.3 ps   run r13, clocks check
+==============================================  ========================  =====================
 
-The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run r4). A slice's registers see this arrival plus the slice's own insertion delay.
+The arrival at each slice's clock pin through the top's tree differs by slice. The table gives it at SS with the 5% derate of the constraints, early as used at capture and late as used at launch (make doc-figures on run r13). A slice's registers see this arrival plus the slice's own insertion delay.
 
 ========  ===============  ==========  =========
 Slice     Place            Early (ps)  Late (ps)
 ========  ===============  ==========  =========
-u_slice0  column 0, north  206.0       237.3
-u_slice1  column 0, south  206.0       237.3
-u_slice2  column 1, north  208.3       239.8
-u_slice3  column 1, south  208.6       240.1
-u_slice4  column 2, north  211.2       241.9
-u_slice5  column 2, south  211.7       242.4
-u_slice6  column 3, north  213.3       244.3
-u_slice7  column 3, south  213.3       244.3
+u_slice0  column 0, north  224.5       258.8
+u_slice1  column 0, south  224.5       258.9
+u_slice2  column 1, north  229.9       265.0
+u_slice3  column 1, south  229.9       265.1
+u_slice4  column 2, north  225.7       259.1
+u_slice5  column 2, south  225.7       259.1
+u_slice6  column 3, north  228.3       261.8
+u_slice7  column 3, south  228.4       261.9
 ========  ===============  ==========  =========
 
-The late arrivals at the slices' pins spread over 7.0 ps in release 1.1, against 39.4 ps in release 1.0 (run r2: 219.5 to 222.2 ps in the west half, 252.8 to 258.9 ps in the east), where the global router gave the east trunk segment of the tree a longer path through the spine's centre (runs/fts_top_clock_r2.txt). Release 1.1's clock ECO changes the threshold-voltage flavour of four buffers on the slices' clock paths, which puts the pins near 245 ps, the top registers' median arrival less the slice's own insertion delay, and of two buffers above the latest port registers (runs/fts_top_eco1_diagnosis.rst). Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run r4: setup +26.1 ps at SS, hold +5.0 ps at FF). Flat timing across both levels on the same layouts gave setup +26.1 ps at SS and hold +5.0 ps at FF in every mode, the worst hold path inside the top (make flat-timing in run r4). At FF the port registers stand within 39.0 ps of their mean, and at TT within 37.4 ps.
+The late arrivals at the slices' pins spread over 6.3 ps (make doc-figures on run r13). The clock swaps of the ECO change the threshold-voltage flavour of seven buffers on the slices' clock paths. They aim the pins at 269 ps, the median arrival of the top's registers at SS (426.0 ps) less 157 ps inside the slice, and bring them to 258.8 to 265.1 ps. The setup swaps then move four cells on the worst setup paths to SLVT (clock and setup swaps of run r13). Paths between the top and the slices are timed with these arrivals, and every mode and corner met setup and hold at sign-off (run r13, slack check: setup +22.7 ps at SS, hold +6.2 ps at FF). Flat timing across both levels on the same layouts gave setup +21.8 ps at SS and hold +6.2 ps at FF in every mode, the worst hold path inside the top (make flat-timing in run r13). At FF the port registers stand within 28.3 ps of their mean, and at TT within 30.3 ps (run r13, clocks check).
 
 Resets
 ------
@@ -138,7 +138,7 @@ fabric_rst_n  south, 241.068  asserts asynchronously, released through two flops
 trst_n        north, 415.932  resets the TAP asynchronously, no effect on the fabric side but to stop a running MBIST
 ============  ==============  =======================================================================================
 
-enqN_ready, crdN_ready, cmdN_valid, hreadyout and hresp are gated by the raw reset and by the reset synchronizer's output, which asserts with it. They fall as fabric_rst_n asserts and stay low, however short the pulse, until the flops behind them have cleared and the logic has left reset. After the release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period is a full fabric reset and holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). In run r4 the fabric reset meets its bound of 1,000 ps with 111.7 ps to spare at SS (to crd3_ready), and trst_n meets recovery with 655.0 ps at SS (make doc-figures on run r4, as on run r2).
+enqN_ready, crdN_ready, cmdN_valid, hreadyout and hresp are gated by the raw reset and by the reset synchronizer's output, which asserts with it. They fall as fabric_rst_n asserts and stay low, however short the pulse, until the flops behind them have cleared and the logic has left reset. After the release, hreadyout rises within 8 fabric_clk cycles and the enqueue and credit ports become ready within 200 cycles, once every slice has cleared its state macros in 128 cycles (Interface, section Resets). A fabric reset pulse shorter than a clock period is a full fabric reset and holds each slice in reset for five cycles. The reset paths are bounded rather than timed to a clock (Constraints, section Exceptions). On run r13 the fabric reset meets its bound of 1,000 ps with 131.7 ps to spare at SS (to hresp), and trst_n meets recovery with 748.9 ps at SS (make doc-figures).
 
 An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after it and changes nothing, so software repeats a write that gets it, a LINK_MASK write for example.
 
@@ -169,7 +169,7 @@ A link that stops accepting with commands in its buffer, because its partner fai
 Port budgets
 ------------
 
-The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run r4). Sign-off's slack check in run r4 found the worst paths inside the block (setup +26.1 ps at SS, hold +5.0 ps at FF).
+The budgets are those of the constraints chapter, section Top ports, counted from the mean clock arrival of the top's registers. The table gives the worst slack within each group, setup at SS and hold at FF (make doc-figures on run r13). Sign-off's slack check on run r13 found its worst setup path on a credit input, from crd3_valid to g_crd[3].u_port.room (+22.7 ps at SS, the table's worst credit input), and its worst hold path inside the block (+6.2 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -185,99 +185,99 @@ The budgets are those of the constraints chapter, section Top ports, counted fro
      - fabric_clk
      - 400
      - enqueue port registers
-     - 244.2
-     - 13.6
+     - 281.0
+     - 27.4
    * - enqN_ready
      - fabric_clk
      - 400
-     - enq3_ready, enq1_ready
-     - 295.6
-     - 107.1
+     - enq0_ready, enq1_ready
+     - 160.9
+     - 83.5
    * - crdN_valid, crdN_voq, crdN_cells
      - fabric_clk
      - 600
      - credit port registers
-     - 99.2
-     - 6.5
+     - 22.7
+     - 10.2
    * - crdN_ready
      - fabric_clk
      - 600
      - crd3_ready, crd2_ready
-     - 111.7
-     - 89.1
+     - 101.3
+     - 100.3
    * - cmdN_ready
      - fabric_clk
      - 450
      - link buffers
-     - 47.9
-     - 40.9
+     - 63.0
+     - 36.3
    * - cmdN_valid, cmdN_data
      - fabric_clk
      - 450
-     - cmd7_valid, cmd7_data[1]
-     - 271.6
-     - 64.8
+     - cmd0_valid, cmd2_data[40]
+     - 107.9
+     - 71.0
    * - AHB-Lite inputs
      - fabric_clk
      - 500
      - u_ahb registers
-     - 40.9
-     - 25.0
+     - 30.8
+     - 28.6
    * - hreadyout, hrdata, hresp
      - fabric_clk
      - 500
-     - hrdata[30], hrdata[13]
-     - 53.2
-     - 74.3
+     - hrdata[25], hreadyout
+     - 58.9
+     - 99.9
    * - scan_in, scan_en, test_mode
      - fabric_clk
      - 445
      - first scan flops
-     - 264.9
-     - 20.2
+     - 193.3
+     - 14.8
    * - scan_out
      - fabric_clk, falling
      - 445
      - scan_out[3], scan_out[1]
-     - 364.1
-     - 102.7
+     - 368.4
+     - 91.3
    * - tms, tdi
      - tck
      - 8,000
      - TAP registers
-     - 11,581.5
-     - 80.7
+     - 11,669.8
+     - 54.9
    * - tdo
      - tck
      - 8,000
      - tdo
-     - 1,705.1
-     - 10,109.8
-   * - fabric_rst_n to the gated ready, valid and hreadyout pins
+     - 1,681.5
+     - 10,122.1
+   * - fabric_rst_n to the gated ready, valid, hreadyout and hresp pins
      - bound
      - 1,000 less the pin's budget
-     - crd3_ready at SS and FF
-     - 111.7
+     - hresp at SS, crd3_ready at FF
+     - 131.7
      - not checked
 
-Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run r4).
+Every budget is met. The slices' own port budgets are internal to the block and are met at the slice's sign-off (run r13).
 
 Supplies and power
 ------------------
 
 VDD and VSS are each one pin of 80 upright M9 straps, 2.0 um wide, running the full height of the die from 0.531 to 259.749 um. The straps stand in VSS and VDD pairs 1.0 um apart at a pitch of 6.0 um. The chip's bumps or its own grid connect to these straps.
 
-The static drop was judged with the bump map of the [power] section of the top's sign-off configuration (signoff/fts_top.toml), which scripts/bumps.py generates for a die of 482.112 x 260.28 um. Bumps stand on a 50 um checkerboard centred on the die, 10 across and 5 up, with VDD at the south-west corner, so 25 bumps carry each rail. Their centres lie at x = 16.056 + 50i um and y = 30.14 + 50j um. Each bump has a 16 um pad and feeds every M9 strap of its rail that passes under the pad. A chip whose bumps stand sparser or farther from the block than this map must judge the drop again.
+The static drop was judged with the bump map of the [power] section of the top's sign-off configurations (signoff/fts_top.toml, and signoff/fts_top_eco1.toml for the swapped top), which scripts/bumps.py generates for a die of 482.112 x 260.28 um. Bumps stand on a 50 um checkerboard centred on the die, 10 across and 5 up, with VDD at the south-west corner, so 25 bumps carry each rail. Their centres lie at x = 16.056 + 50i um and y = 30.14 + 50j um. Each bump has a 16 um pad and feeds every M9 strap of its rail that passes under the pad. A chip whose bumps stand sparser or farther from the block than this map must judge the drop again.
 
-====================================  =======================  =====  ================
+====================================  =======================  =====  ====================
 Figure                                Value                    Limit  Source
-====================================  =======================  =====  ================
-static drop of the top, VDD / VSS     1.37% / 1.29%            2.0%   run r2
-static drop of the slice, VDD / VSS   0.20% / 0.22%            0.4%   run r2
-power of the top, bench workload, TT  308.3 mW                 none   run r2
-====================================  =======================  =====  ================
+====================================  =======================  =====  ====================
+static drop of the top, VDD / VSS     1.37% / 1.29%            2.0%   run r13, ir check
+static drop of the slice, VDD / VSS   0.20% / 0.22%            0.4%   run r13, ir check
+power of the top, bench workload, TT  308.4 mW                 none   run r13, power check
+====================================  =======================  =====  ====================
 
-The register files have a typical-only view, and sign-off takes each file's power from that view alone, about 4.97 mW an instance in the bench workload, which is above the specification's estimates of 1.1 mW and 0.5 mW. The drop and power figures rest on that view, so they are estimates and upper bounds (Specification, section Power).
+The register files have a typical-only view, and sign-off takes each file's power from that view alone, about 4.97 mW an instance in the bench workload (run r13), which is above the specification's estimates of 1.1 mW and 0.5 mW. The drop and power figures rest on that view, so they are estimates and upper bounds (Specification, section Power).
 
 Routing layers
 --------------
@@ -288,19 +288,19 @@ Routing layers
 
    * - Layer
      - Use in the top
-     - Signal wire in run r2 (detailed route)
+     - Signal wire in run r13 (routing check)
    * - M1, M2
      - rails of the top's rows, and signal routing from M2 up
-     - M2 151.5 mm
+     - M2 158.4 mm
    * - M3, M4
      - signal routing, and the clock tree from M4 up
-     - M3 126.0 mm, M4 189.3 mm
+     - M3 130.8 mm, M4 190.1 mm
    * - M5
      - signal routing, every pin, and 0.12 um supply straps at 5.4 um over the top's rows
-     - 54.3 mm
+     - 57.1 mm
    * - M6, M7
      - signal routing, the only layers that cross the slices
-     - M6 84.1 mm, M7 61.3 mm
+     - M6 85.8 mm, M7 62.5 mm
    * - M8
      - supply straps across, 2.0 um in pairs at 6.12 um, with via stacks down to the top's M5 straps and the slices' M5 supply pins
      - none
@@ -316,7 +316,7 @@ Above M7 the top leaves only the gaps between its strap pairs, 1.12 um on M8 and
 Slice abstract
 --------------
 
-The slice is delivered to the top as a LEF abstract, three timing views and its GDS, all from run r2, whose slice layout is the same as that of runs b7 and r1 stage by stage.
+The slice is delivered to the top as a LEF abstract, three timing views and its GDS, all from run r13.
 
 .. list-table::
    :header-rows: 1
@@ -331,4 +331,4 @@ The slice is delivered to the top as a LEF abstract, three timing views and its 
    * - GDS
      - the slice's layout, which the top's GDS references. The register files have no layout in the kit and stay empty.
 
-The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because of these limits, the top's repair buffers any net that would reach a slice input with a slower edge, and any long wire that a slice output would drive. The top's sign-off compares the views with the LEF and found no difference (run r2), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (run r2).
+The top reads the LEF and the SS view at synthesis and every view at sign-off. It places the eight copies fixed, joins its M8 straps by via stacks to the slice's M5 supply pins, and routes across the slices on M6 and M7. Because of these limits, the top's repair buffers any net that would reach a slice input with a slower edge, and any long wire that a slice output would drive. The top's sign-off compares the views with the LEF and found no difference (run r13), and its levels check requires the slice's own sign-off to pass on the same GDS and RTL (run r13).

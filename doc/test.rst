@@ -1,7 +1,7 @@
 Test
 ====
 
-fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run r2, the layout of release 1.0 (commit 77b8c56, tag v1.0; one make signoff on a clean clone of commit e99f307, which built both levels), from the RTL, or from the run named beside them. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on run r2), which is not one of the project's checks. Each table that holds figures names its source, so that the figures can be replaced from a later run. Release 1.1 (run r4) changes only the threshold-voltage flavour of eight cells of the top, none of them a flop, latch or clock gate, and no connection: its chain files are the same as run r2's but for their headers, and make scan-sim and make mbist-sim passed on its netlists (run r4), so the figures of this chapter hold for both releases.
+fts_top is tested through eight muxed-scan chains and through a built-in self-test (MBIST) of its 48 register files, which is started and read through an IEEE 1149.1 test access port (TAP). Every fabric_clk flop of both levels is a scan flop (SDFHx1_ASAP7_75t_L) except three in the top, and the tck domain stays out of the chains. The figures below come from the final netlists of run r13, the layout of release 1.3 (one make signoff on a clean clone of commit d02d9ee, which built both levels and ran the clock and setup swaps on the routed top), from the RTL, or from the run named beside them. The netlist of the top is that of the swapped top, whose swaps change the threshold-voltage flavour of eleven cells, none of them a flop, latch or clock gate, and no connection. The TAP and run-time figures come from a gate-level simulation of those netlists (make doc-figures on run r13), which is not one of the project's checks. Each table that holds figures names its source.
 
 Scan
 ----
@@ -18,9 +18,9 @@ shift    1          1        1                   scan_clk, 10 ns period       no
 capture  1          0        set by the pattern  fabric_clk, 1.111 ns period  not used
 =======  =========  =======  ==================  ===========================  ================================
 
-In both modes test_mode bypasses the reset synchronizer, so fabric_rst_n drives the synchronous resets of the top and, through the reset pipeline, of the slices. The shift constraints hold fabric_rst_n at 1, because the gates that pull the ready, valid and hreadyout pins low with the reset would otherwise hold those pins. In capture, fabric_rst_n is a tester input like any other, and it must change only between capture pulses. The scan simulation (make scan-sim) on the netlists of run r2 shifted with trst_n low, which keeps the TAP in Test-Logic-Reset and clears MBIST_STATUS. A test that must keep an MBIST result across scan keeps trst_n high and tck still instead.
+In both modes test_mode bypasses the reset synchronizer, so fabric_rst_n drives the synchronous resets of the top and, through the reset pipeline, of the slices. The shift constraints hold fabric_rst_n at 1, because the gates that pull the ready, valid and hreadyout pins low with the reset would otherwise hold those pins. In capture, fabric_rst_n is a tester input like any other, and it must change only between capture pulses. The scan simulation (make scan-sim) on the netlists of run r13 shifted with trst_n low, which keeps the TAP in Test-Logic-Reset and clears MBIST_STATUS. A test that must keep an MBIST result across scan keeps trst_n high and tck still instead.
 
-The pin budgets of both modes are given in the constraints chapter, section Top ports. At SS in shift mode, the layout of run r2 leaves 5,598.9 ps of setup slack behind the scan inputs and 5,690.8 ps in front of scan_out against those budgets of 4,000 ps (make doc-figures on run r2).
+The pin budgets of both modes are given in the constraints chapter, section Top ports. At SS in shift mode, the layout of run r13 leaves 1,358.0 ps of setup slack behind the scan inputs, the worst at a scan enable pin reached from scan_en, and 5,702.4 ps in front of scan_out, against those budgets of 4,000 ps (make doc-figures on run r13).
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,12 +54,12 @@ Flops outside the chains
      - tck
      - synchronizers into the tck domain
 
-The slice has no flop outside its chains. The register files (four fakeregfile_128x64 and two fakeregfile_32x46 in each slice) are not scanned, and MBIST tests them. Source: the netlists and scan swap reports of run r2.
+The slice has no flop outside its chains. The register files (four fakeregfile_128x64 and two fakeregfile_32x46 in each slice) are not scanned, and MBIST tests them. Source: the netlists and scan swap reports of run r13.
 
 Chains of fts_slice
 ~~~~~~~~~~~~~~~~~~~
 
-Chain k runs from pin scan_in[k] through its flops, ordered by placement, to the lockup latch g_scan[k].u_lockup.u_latch, which drives pin scan_out[k]. Source: netlist of run r2, and its chain files.
+Chain k runs from pin scan_in[k] through its flops, ordered by placement, to the lockup latch g_scan[k].u_lockup.u_latch, which drives pin scan_out[k]. Source: the netlist of run r13 and its chain files.
 
 =====  ==========  ===========  =====  ======
 Chain  Input pin   Output pin   Flops  Parity
@@ -79,38 +79,38 @@ The eight chains hold all 3,242 scan flops of the slice.
 Chains of fts_top
 ~~~~~~~~~~~~~~~~~
 
-Top chain k runs from pin scan_in[k] through the top's own segment k and the top's lockup latch g_scan[k].u_lockup.u_latch, then through chain k of each slice from u_slice0 to u_slice7, and leaves at pin scan_out[k] from the lockup latch of u_slice7. Source: the chain report and netlists of run r10, and make scan-sim.
+Top chain k runs from pin scan_in[k] through the top's own segment k and the top's lockup latch g_scan[k].u_lockup.u_latch, then through chain k of each slice from u_slice0 to u_slice7, and leaves at pin scan_out[k] from the lockup latch of u_slice7. Source: the netlists of run r13, their chain files, and make scan-sim on them.
 
 =====  ==========  ===========  ===========  ==============  =====  ======
 Chain  Input pin   Output pin   Top segment  Slice segments  Flops  Parity
 =====  ==========  ===========  ===========  ==============  =====  ======
 0      scan_in[0]  scan_out[0]  942          8 x 406         4,190  0
-1      scan_in[1]  scan_out[1]  942          8 x 405         4,182  0
+1      scan_in[1]  scan_out[1]  941          8 x 405         4,181  1
 2      scan_in[2]  scan_out[2]  942          8 x 405         4,182  0
 3      scan_in[3]  scan_out[3]  941          8 x 405         4,181  1
 4      scan_in[4]  scan_out[4]  941          8 x 405         4,181  1
 5      scan_in[5]  scan_out[5]  941          8 x 405         4,181  1
-6      scan_in[6]  scan_out[6]  941          8 x 406         4,189  1
+6      scan_in[6]  scan_out[6]  942          8 x 406         4,190  0
 7      scan_in[7]  scan_out[7]  941          8 x 405         4,181  1
 =====  ==========  ===========  ===========  ==============  =====  ======
 
 The segments follow each other in the order below. Positions count flops from scan_in, and each segment ends in its lockup latch.
 
-========  ===============  =========================  ===================  ==================  ==================
-Segment   Place            Chains 3, 4, 5, 7 (4,181)  Chains 1, 2 (4,182)  Chain 6 (4,189)     Chain 0 (4,190)
-========  ===============  =========================  ===================  ==================  ==================
-fts_top   own logic        1 to 941                   1 to 942             1 to 941            1 to 942
-u_slice0  column 0, north  942 to 1,346               943 to 1,347         942 to 1,347        943 to 1,348
-u_slice1  column 0, south  1,347 to 1,751             1,348 to 1,752       1,348 to 1,753      1,349 to 1,754
-u_slice2  column 1, north  1,752 to 2,156             1,753 to 2,157       1,754 to 2,159      1,755 to 2,160
-u_slice3  column 1, south  2,157 to 2,561             2,158 to 2,562       2,160 to 2,565      2,161 to 2,566
-u_slice4  column 2, north  2,562 to 2,966             2,563 to 2,967       2,566 to 2,971      2,567 to 2,972
-u_slice5  column 2, south  2,967 to 3,371             2,968 to 3,372       2,972 to 3,377      2,973 to 3,378
-u_slice6  column 3, north  3,372 to 3,776             3,373 to 3,777       3,378 to 3,783      3,379 to 3,784
-u_slice7  column 3, south  3,777 to 4,181             3,778 to 4,182       3,784 to 4,189      3,785 to 4,190
-========  ===============  =========================  ===================  ==================  ==================
+========  ===============  ============================  ===============  ===================
+Segment   Place            Chains 1, 3, 4, 5, 7 (4,181)  Chain 2 (4,182)  Chains 0, 6 (4,190)
+========  ===============  ============================  ===============  ===================
+fts_top   own logic        1 to 941                      1 to 942         1 to 942
+u_slice0  column 0, north  942 to 1,346                  943 to 1,347     943 to 1,348
+u_slice1  column 0, south  1,347 to 1,751                1,348 to 1,752   1,349 to 1,754
+u_slice2  column 1, north  1,752 to 2,156                1,753 to 2,157   1,755 to 2,160
+u_slice3  column 1, south  2,157 to 2,561                2,158 to 2,562   2,161 to 2,566
+u_slice4  column 2, north  2,562 to 2,966                2,563 to 2,967   2,567 to 2,972
+u_slice5  column 2, south  2,967 to 3,371                2,968 to 3,372   2,973 to 3,378
+u_slice6  column 3, north  3,372 to 3,776                3,373 to 3,777   3,379 to 3,784
+u_slice7  column 3, south  3,777 to 4,181                3,778 to 4,182   3,785 to 4,190
+========  ===============  ============================  ===============  ===================
 
-Columns count from the west, and the slice places are those of the floorplan. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,531 of the top's scan flops, 941 or 942 each, and the chains 4,181 to 4,190 flops, a spread of 0.22%. A full load of the longest chain takes 4,190 shifts, 41.90 us at 10 ns.
+Columns count from the west, and the slice places are those of the floorplan. The chains therefore pass each column from its north slice to its south slice, west to east. The top's eight segments hold all 7,531 of the top's scan flops, 941 or 942 each, and the chains 4,181 to 4,190 flops, a spread of 0.21% (chain check of run r13). A full load of the longest chain takes 4,190 shifts, 41.90 us at 10 ns.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -121,7 +121,7 @@ Lockup latches
 
    * - Level
      - Instance
-     - Cell (run r2)
+     - Cell (run r13)
      - Stands
    * - fts_slice
      - g_scan[k].u_lockup.u_latch
@@ -137,13 +137,13 @@ The top and each slice have clock trees of their own, balanced separately. A cha
 Shifting and polarity
 ~~~~~~~~~~~~~~~~~~~~~
 
-ASAP7 scan flops have an inverting output only, and each flop's SI takes the QN of the flop before it, so the chain inverts at every flop. On every chain of run r2 the parity is the number of flops modulo 2. With L the chain's length and each flop's inversion as its chain file gives it, the chains behave as follows.
+ASAP7 scan flops have an inverting output only, and each flop's SI takes the QN of the flop before it, so the chain inverts at every flop. On every chain of run r13 the parity is the number of flops modulo 2. With L the chain's length and each flop's inversion as its chain file gives it, the chains behave as follows.
 
 * A bit applied at scan_in in shift cycle s is in the flop at position L - s + 1 after L shifts, inverted when that flop's inversion is 1.
 * The value held in the flop at position p appears at scan_out in the low phase after L - p further shifts, inverted when the flop's inversion differs from the chain's parity.
-* A bit applied at scan_in appears at scan_out in the low phase after shift L, inverted when the parity is 1. No top chain has parity 1 in releases 1.0 and 1.1.
+* A bit applied at scan_in appears at scan_out in the low phase after shift L, inverted when the parity is 1.
 
-A full load of the longest top chain takes 4,188 shifts, 41.88 us at 10 ns. The scan simulation on the netlists of run r2 shifted a pseudo-random stream through each top chain and saw it arrive, not inverted, after exactly the chain's length on all eight chains.
+The scan simulation on the netlists of run r13 shifted a pseudo-random stream through each top chain and saw it arrive after exactly the chain's length on all eight chains, inverted on the chains of parity 1 and true on the others.
 
 Chain files
 ~~~~~~~~~~~
@@ -177,7 +177,7 @@ The TAP is timed on tck at 20 ns (50 MHz). tms and tdi are sampled on the rising
 Instruction register
 ~~~~~~~~~~~~~~~~~~~~
 
-The instruction register is 4 bits long and captures 0001. Source: RTL, and the gate-level simulation of make doc-figures on run r2, which captured and shifted each register below with a marker behind it.
+The instruction register is 4 bits long and captures 0001. Source: RTL, and the gate-level simulation of make doc-figures on run r13, which captured and shifted each register below with a marker behind it.
 
 ============  =========  =====================  ======  ==========
 Instruction   Code       Data register          Length  Capture
@@ -373,7 +373,7 @@ A run is stopped without DONE by trst_n, by Test-Logic-Reset through tms, or by 
 Run time
 ~~~~~~~~
 
-The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns and tck at 20 ns. Source: the gate-level simulation of make doc-figures on run r2, which followed the controller's flops and slice 0's ports, and the top bench of run s11 for the last row.
+The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns and tck at 20 ns. Source: the gate-level simulation of make doc-figures on run r13, which followed the controller's flops and slice 0's ports, and the top bench of run s11 for the last row.
 
 .. list-table::
    :header-rows: 1
@@ -401,12 +401,12 @@ The table counts from the tck edge that sets START, with fabric_clk at 1.111 ns 
      -
      - 169
 
-The cycle figures move by up to one cycle with the phase between the two clocks. In the top bench of run s11, a run stopped 168 tck edges after START ended without DONE, and one stopped 169 edges after START had DONE set. At other clock periods, the wait of step 7 is at least 2,982 fabric_clk cycles plus 4 tck cycles (the larger of the figures of runs r2 and b8, 2,981.1 cycles, rounded up), which is 170 tck cycles at the nominal periods.
+The cycle figures move by up to one cycle with the phase between the two clocks. In the top bench of run s11, a run stopped 168 tck edges after START ended without DONE, and one stopped 169 edges after START had DONE set. At other clock periods, the wait of step 7 is at least 2,982 fabric_clk cycles plus 4 tck cycles (the larger of the figures of runs r13 and b8, 2,981.1 cycles, rounded up), which is 170 tck cycles at the nominal periods.
 
 Results
 ~~~~~~~
 
-Status bit 3 + 6s + m of MBIST_STATUS is the FAIL bit of slice s and macro m. Source: RTL, and the MBIST check (make mbist-sim) on the netlists of run r2, which planted a stuck bit in twelve runs, in every slice and twice in each of the six macro positions, and saw each set its own FAIL bit alone: for example slice 2's macro 2 set status bit 17, and slice 3's macro 5 bit 26.
+Status bit 3 + 6s + m of MBIST_STATUS is the FAIL bit of slice s and macro m. Source: RTL, and the MBIST check (make mbist-sim) on the netlists of run r13, which planted a stuck bit in twelve runs, in every slice and twice in each of the six macro positions, and saw each set its own FAIL bit alone: for example slice 2's macro 2 set status bit 17, and slice 3's macro 5 bit 26.
 
 =======  ==========  ==================  ==========================================
 Macro m  Instance    Type                Holds
@@ -419,7 +419,7 @@ Macro m  Instance    Type                Holds
 5        g_queue[1]  fakeregfile_32x46   descriptor queue of context 1
 =======  ==========  ==================  ==========================================
 
-The register file itself is INSTANCE.u_ram.u_macro in the slice, for example g_state[3].u_ram.u_macro. In the layout of run r2, the state files of macros 0 and 1 stand at the slice's west edge and those of macros 2 and 3 at its east edge, with macros 0 and 2 in the upper row, and the descriptor files stand near the south edge.
+The register file itself is INSTANCE.u_ram.u_macro in the slice, for example g_state[3].u_ram.u_macro. In the layout of run r13, the state files of macros 0 and 1 stand at the slice's west edge and those of macros 2 and 3 at its east edge, with macros 0 and 2 in the upper row, and the descriptor files stand near the south edge.
 
 =======  ===============  ===  ===  ===  ===  ===  ===
 Slice s  Place            m 0  m 1  m 2  m 3  m 4  m 5
@@ -434,7 +434,7 @@ Slice s  Place            m 0  m 1  m 2  m 3  m 4  m 5
 7        column 3, south  45   46   47   48   49   50
 =======  ===============  ===  ===  ===  ===  ===  ===
 
-Slice s is the top's instance u_slice<s>, placed as in run r2. The slices of the south row are mirrored top to bottom, so on the die their upper and lower state files trade places.
+Slice s is the top's instance u_slice<s>, placed as in run r13. The slices of the south row are mirrored top to bottom, so on the die their upper and lower state files trade places.
 
 Fabric reset tests
 ------------------
