@@ -15,7 +15,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 Release 1.3 builds the top from the sources, which now hold release 1.2's registers, and mends two faults of release 1.2. The pins that the fabric reset gates (enqN_ready, crdN_ready, cmdN_valid, hreadyout, hresp) are gated by the raw reset and by the reset synchronizer's output, so a pulse shorter than a clock period no longer lets them take transfers before the logic behind them clears. An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after it and changes nothing, and at power-up the bus's hready must be high at one edge of the fabric reset (Interface, section Resets). scan_en is no longer held in shift mode at either level, so its tree to the scan enables is timed against its 40% budget. `make signoff` builds the top with the flow and then the swap stages of eco/eco.mk, and signs off signoff/fts_top_eco1.toml. Run r13 (runs/r13/record.rst) is that make signoff on a clean clone of commit d02d9ee; its layouts equal those of the development run r12 file for file.
 
-Release 1.2's scripts and patches (eco/eco2.mk, eco/link_mask_eco.tcl, eco/link_mask_fix.tcl, eco/spef_without.py, eco/picture_eco2.tcl, eco/eco2/, designs/fts_top_eco2.json, signoff/fts_top_eco2.toml) stay in the tree but outside make and CI, since the sources already hold the change; they run at commit 9efb40c. runs/eco2/record.rst gives its attempts and figures. Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Releases 1.0 and 1.1 rebuild at their tags, since the sources at later commits hold the newer RTL.
+Release 1.2's scripts and patches (eco/eco2.mk, eco/link_mask_eco.tcl, eco/link_mask_fix.tcl, eco/spef_without.py, eco/picture_eco2.tcl, eco/eco2/, designs/fts_top_eco2.json, signoff/fts_top_eco2.toml) stay in the tree but outside make and CI, since the sources already hold the change; they run at commit 9efb40c. Only the judgement of router violations in eco/link_mask_eco.tcl is exercised by `make check`, cut from the script and run on made-up reports (tests/eco_judgement). runs/eco2/record.rst gives its attempts and figures. Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Releases 1.0 and 1.1 rebuild at their tags, since the sources at later commits hold the newer RTL.
 
 ## Targets and results
 
@@ -54,11 +54,11 @@ Each figure names its run, and runs/index.rst gives every layout run with its co
 
 ## Building and testing
 
-The project needs the machine's sign-off command `signoff`, which judges every level, and OpenROAD, OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout as installed with the ASAP7 kit. `make model` needs Debian's rumur.
+The project needs the machine's sign-off command `signoff`, which judges every level, and OpenROAD, OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout as installed with the ASAP7 kit. `make check` also needs tclsh, and `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, the slice through placement, the top's synthesis, the floorplan check and the early sign-off runs |
+| `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, the slice through placement, the top's synthesis, the floorplan check, the early sign-off runs, and the test of release 1.2's ECO judgement of router violations on made-up reports (tests/eco_judgement; runs/eco2/record.rst, section Judgement of router violations, tested) |
 | `make signoff` | both levels from synthesis to GDS, the clock and setup swaps of the routed top (eco/eco.mk), the full `signoff run` of fts_slice and of signoff/fts_top_eco1.toml with --record, then the project's scripts on the swapped top's netlists; each level's release run (`signoff run` with --release, which compares its figures with the record and runs the planted faults) follows as a run of its own, since sign-off writes the record only in a run without --release; it leaves out the sign-off of signoff/fts_top.toml, which `signoff run` takes by hand |
 | `make lint`, `make bench` | Verilator lint at 768, 1,024 and 1,280 VOQs per slice; both benches on RTL under signoff |
 | `make fts_top-eco1`, `make eco1-release` | the clock and setup swaps of the routed top in build/fts_top_eco1, and both levels linked under build/release_eco1 |
@@ -74,7 +74,6 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 
 * Release 1.3 has no release commit or tag yet: the release run of signoff/fts_top_eco1.toml (`signoff run signoff/fts_top_eco1.toml --release`) on run r13's build folder was started at 02:32, after the top's sign-off with --record, and has not completed. Everything else that release 1.3 needs has passed on run r13: both levels' sign-off with --record, the slice's release run, the project's checks, flat timing and the targets script.
 * A clean `make signoff` (run r13: 5 h 10 min, of which the slice 56 min, the top's back end 2 h 43 min, swaps 9 min, the top's sign-off 67 min and flat timing) and the top's release run (about 70 min) are longer together than one six-hour working window, and sign-off writes the record only in a run without --release, so the two cannot be one run.
-* The ECO stage of release 1.2 (eco/link_mask_eco.tcl, outside make since release 1.3) judges router violations as its own or standing, and that judgement has not been seen to fail on a bad input.
 * Two mutant survivors at the top, 12 and 95. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt, rerun on the sources with all five jobs as expected) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
 * The top's detailed route at twelve threads gave different results in runs r3 and r4 (+14.8 and +15.4 ps of setup at SS on the flow's report), whose causes were not found; runs r12 and r13, from the same inputs, gave the same route pass for pass and the same DEF.
 * The top's bench runs take 42 s in all (sign-off of run r13) against sign-off's advisory 40 s, which slows gatesim and mutants.
