@@ -83,6 +83,7 @@ r13  d02d9ee    fts_top    final, routed   +13.9     0          6.2     0       
 r13  d02d9ee    fts_top    swaps           +26.0     0          6.2     0         0      71.6%        same seven clock and four setup swaps as run r12; slice pins 258.8 to 265.1 ps
 r13  d02d9ee    fts_slice  sign-off        +39.3     0          9.2     0         0      52.6%        --record: SIGNOFF PASS, 28 checks; --release: SIGNOFF PASS, 29 checks
 r13  d02d9ee    fts_top    sign-off        +22.7     0          6.2     0         0      71.6%        fts_top_eco1, --record: SIGNOFF PASS, 31 checks; port skew 33.54 ps, slew 48.0 ps; runs/r13/record.rst
+r13  d02d9ee    fts_top    release         +22.7     0          6.2     0         0      71.6%        fts_top_eco1, --release: SIGNOFF PASS, 32 checks; record 20 of 20, faults 11 of 11 (tag v1.3)
 ===  =========  =========  ==============  ========  =========  ======  ========  =====  ===========  ====================================================
 
 Run b1 was made on a scratch copy of the slice placed before commit df0ba47 (core 114.3 x 95.6 um). Its sign-off of placement, macros and grid passed, and routing failed on two shorts of the VDD rail to the lower state macros' obstruction on M2: the macros' bottom edge stood 6 nm above a row boundary, so the row below kept its rail. Its sign-off timing passed on every flop and macro path in every mode and corner, with a clock latency of 189 ps and a skew of 18.8 ps, and failed electrical on the slew of 30 to 37 scan-enable pins, since repaired by a slew and capacitance margin at global route.
@@ -93,4 +94,4 @@ Release 1.1 is commit c07250b (tag v1.1) with the layout of run r4: release 1.0'
 
 Release 1.2 has no release commit; its scripts run at commit 9efb40c. Run r5 rebuilt release 1.1 from an empty build folder and ran release 1.2's ECO stage on it, and runs r6 to r9 ran later versions of the stages on the same build. Runs r5 and r6 routed with no violation but missed setup, run r7's detailed route did not converge, and run r8's stalled at 28 violations that stand in release 1.1's clock trunk. Run r9's first stage (commit e6ff5f8), fix stage (85e4672) and finish gave sign-off's setup +24.6 ps and hold +5.078 ps; its row's commit is that of its last stage. runs/eco2/record.rst gives each attempt, its cause and the sign-off runs.
 
-Release 1.3's layout is that of run r13 (commit d02d9ee). Run r10 built both levels from the sources, which now hold release 1.2's registers and the fabric reset fixes, stage by stage on one build folder, and its top missed three targets (runs/r10/record.rst). Run r11, a clean make signoff of commit 4a3b947, was stopped early. Run r12 built the top with the flow of commit 999a618 in run r10's build folder, and its swaps with the setup step of commit eebe311 (runs/r12/record.rst). Run r13 is the clean make signoff of commit d02d9ee, whose layouts equal run r12's (runs/r13/record.rst).
+Release 1.3's layout is that of run r13 (commit d02d9ee). Run r10 built both levels from the sources, which now hold release 1.2's registers and the fabric reset fixes, stage by stage on one build folder, and its top missed three targets (runs/r10/record.rst). Run r11, a clean make signoff of commit 4a3b947, was stopped early. Run r12 built the top with the flow of commit 999a618 in run r10's build folder, and its swaps with the setup step of commit eebe311 (runs/r12/record.rst). Run r13 is the clean make signoff of commit d02d9ee, whose layouts equal run r12's, followed by each level's release run on its build folder (runs/r13/record.rst). Tag v1.3 marks the commit that records the top's release run.

@@ -37,7 +37,9 @@ make signoff ended at 02:44 with 7 steps passed, 0 failed, 5 h 10 min after it s
 
 `make doc-figures` on the release folder (build/release_eco1) passed in 18 minutes beside the top's sign-off; its tables (doc_figures/) give the figures of the Integration and Test chapters.
 
-Not run to its end
-------------------
+Release run of the top
+----------------------
 
-The release run of the top, `signoff run signoff/fts_top_eco1.toml --release --out build/signoff/fts_top_eco1_release -j 12`, was started on this build folder at 02:32, once the top's sign-off had written the record, and had passed its first 14 checks (slack among them) at 02:44; its verdict is not part of this record. Release 1.3's release commit and tag wait for it.
+`signoff run signoff/fts_top_eco1.toml --release --out build/signoff/fts_top_eco1_release -j 12` on this build folder, from a clone of commit bce749c (which differs from d02d9ee only in run records and documents), ran from 03:53 to 05:13 on 2026-12-25: SIGNOFF PASS, 32 checks passed, antenna and rebuilt not applicable. record passed 20 of 20 (every figure equal to the one that the sign-off with --record wrote, among them setup +22.681 ps, hold +6.246 ps, 76,840 timed endpoints and 16 exceptions), faults 11 of 11 (each planted fault made its script exit with 2 and print its message), drc 3 of 3 on 265 windows, mutants 2 of 2 (survivors 12 and 95 as before), bench 15 of 15 in 49 s. Excerpt: fts_top_eco1_release_r13.txt.
+
+A first release run on the same folder, started at 02:32, had passed 26 checks with none failed when it stopped with the working session at about 03:06; it gave no verdict and its log was set aside.

@@ -8,7 +8,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 | Release | Commit | Layout | Change | Verdict |
 |---|---|---|---|---|
-| 1.3 | d02d9ee (layout); release commit and tag follow the top's release run | run r13 | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, the top built by the flow and then the clock and setup swaps of eco/eco.mk | SIGNOFF PASS at fts_slice (28 checks) and fts_top_eco1 (31 checks) in one clean `make signoff` of commit d02d9ee, with --record; setup +22.681 ps at SS, hold +6.246 ps at FF; project checks passed; `--release` of fts_slice: SIGNOFF PASS, 29 checks; `--release` of signoff/fts_top_eco1.toml: started on run r13's build folder and not yet completed |
+| 1.3 | tag v1.3 (layout built at d02d9ee) | run r13 | release 1.2's LINK_MASK and LINK_DRAINED taken into the sources, the fabric reset fixes (the pins stay low after a pulse shorter than a period, and an AHB-Lite data phase that meets a reset ends with ERROR), scan_en timed in shift mode, the top built by the flow and then the clock and setup swaps of eco/eco.mk | SIGNOFF PASS at fts_slice (28 checks) and fts_top_eco1 (31 checks) in one clean `make signoff` of commit d02d9ee, with --record; setup +22.681 ps at SS, hold +6.246 ps at FF; project checks passed; `--release` on run r13's build folder: SIGNOFF PASS at fts_slice (29 checks) and fts_top_eco1 (32 checks, record 20 of 20, faults 11 of 11) |
 | 1.2 | 9efb40c (no tag) | run r9 (attempt 4) | LINK_MASK and LINK_DRAINED, a functional ECO of release 1.1's routed top (eco/eco2.mk) | SIGNOFF PASS at fts_top_eco2 on run r9's layout, built stage by stage and recorded with --record (setup +24.6 ps, hold +5.078 ps, frozen 4 of 4); no clean `make signoff` and no `--release`. Its RTL has the reset faults that release 1.3 mends |
 | 1.1 | c07250b (tag v1.1) | run r4 | clock ECO of release 1.0's routed top: eight threshold-voltage swaps, no cell moved, no wire changed (eco/eco.mk) | SIGNOFF PASS at fts_slice and fts_top_eco1 in a clean `make signoff` of commit 40dedbd; `--release`: SIGNOFF PASS, 32 checks |
 | 1.0 | 77b8c56 (tag v1.0) | run r2 | first release of both levels | SIGNOFF PASS at fts_slice and fts_top in a clean `make signoff` of commit e99f307; `--release`: SIGNOFF PASS at both levels |
@@ -72,10 +72,9 @@ doc/specification.rst is the specification, doc/interface.rst the ports, registe
 
 ## Open
 
-* Release 1.3 has no release commit or tag yet: the release run of signoff/fts_top_eco1.toml (`signoff run signoff/fts_top_eco1.toml --release`) on run r13's build folder was started at 02:32, after the top's sign-off with --record, and has not completed. Everything else that release 1.3 needs has passed on run r13: both levels' sign-off with --record, the slice's release run, the project's checks, flat timing and the targets script.
-* A clean `make signoff` (run r13: 5 h 10 min, of which the slice 56 min, the top's back end 2 h 43 min, swaps 9 min, the top's sign-off 67 min and flat timing) and the top's release run (about 70 min) are longer together than one six-hour working window, and sign-off writes the record only in a run without --release, so the two cannot be one run.
+* A clean `make signoff` (run r13: 5 h 10 min, of which the slice 56 min, the top's back end 2 h 43 min, swaps 9 min, the top's sign-off 67 min and flat timing) and the top's release run (80 min in run r13) are longer together than one six-hour working window, and sign-off writes the record only in a run without --release, so the two cannot be one run: release 1.3's release run of the top ran in a later window on run r13's build folder.
 * Two mutant survivors at the top, 12 and 95. 95 is argued equivalent. For 12, a complete formal proof (tests/formal/survivor12, runs/eco2/survivor12.txt, rerun on the sources with all five jobs as expected) shows that the mutant never changes what slice 1 takes from its credit port or the ready it returns, but the slice's credit inputs can differ while crd_valid is low, which sign-off counts, so no test can kill it.
 * The top's detailed route at twelve threads gave different results in runs r3 and r4 (+14.8 and +15.4 ps of setup at SS on the flow's report), whose causes were not found; runs r12 and r13, from the same inputs, gave the same route pass for pass and the same DEF.
-* The top's bench runs take 42 s in all (sign-off of run r13) against sign-off's advisory 40 s, which slows gatesim and mutants.
+* The top's bench runs take 42 s in all in the sign-off of run r13 and 49 s in its release run, against sign-off's advisory 40 s, which slows gatesim and mutants.
 
 `signoff` is the project's sign-off and is named here as a tool the project needs. No check of it was found wrong, so signoff/pending holds no 'tool:' row.
