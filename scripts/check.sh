@@ -15,14 +15,13 @@ lane slice_place "make fts_slice-place SLICE_VIEWS_FROM=place" \
   top_synth "make fts_top-synth SLICE_VIEWS_FROM=place" \
   top_early "signoff run signoff/fts_top.toml --early build/fts_top/synth.v --out build/ci/fts_top.early -j 4"
 lane eco_config "signoff validate signoff/fts_top_eco1.toml" \
-  eco_judgement "tclsh tests/eco_judgement/run.tcl && bash tests/eco_judgement/mutants.sh" \
   lint "bash scripts/lint.sh" \
   slice_function "signoff run signoff/fts_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/fts_slice -j 3" \
   after slice_place \
   floorplan "make check-floorplan NUM_CORES=3" \
   slice_early "signoff run signoff/fts_slice.toml --early build/fts_slice/5_place.odb --out build/ci/fts_slice.early -j 3" \
   slice_modes "make fts_slice-modes NUM_CORES=3"
-collect top_function slice_place top_synth top_early eco_config eco_judgement lint slice_function floorplan slice_early slice_modes
+collect top_function slice_place top_synth top_early eco_config lint slice_function floorplan slice_early slice_modes
 echo "check took $(( $(date +%s) - started )) s"
 
 summary check

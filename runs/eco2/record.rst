@@ -113,7 +113,7 @@ A first fix stage on run r6's database (guides on every net) had read 499,952 gu
 Judgement of router violations, tested
 --------------------------------------
 
-The stage's judgement of the violations that the detailed router leaves (own or standing) ran only on run r9's real report, where it found none of its own. tests/eco_judgement/run.tcl cuts that judgement and the procedures that it calls out of eco/link_mask_eco.tcl as they stand, and runs them in tclsh on eleven made-up reports in the router's form, with stand-ins for the database objects: two must pass and nine must fail (a violation on a routed net, on a net whose name holds escaped brackets, on a new cell, inside a new cell's window, with a source that is no net or cell, two of the ECO's own, an unread line, and a report that lists fewer violations than the router counted). tests/eco_judgement/mutants.sh runs that test on four altered copies of the script (the window test taken out, the routed-net test taken out, one own violation allowed, the judgement's first comment changed) and fails unless the test fails on each. Both run in `make check`. Their output at the commit that adds them, and that of mutants.sh with one alteration that matches nothing, is in runs/eco2/judgement_test.txt: all eleven reports gave their expected outcome, the test failed on each altered copy, and the altered mutants.sh failed. The test does not run the router, so it does not show that the router's report on another layout keeps this form.
+The stage's judgement of the violations that the detailed router leaves (own or standing) ran only on run r9's real report, where it found none of its own. tests/eco_judgement/run.tcl cuts that judgement and the procedures that it calls out of eco/link_mask_eco.tcl as they stand, and runs them in tclsh on eleven made-up reports in the router's form, with stand-ins for the database objects: two must pass and nine must fail (a violation on a routed net, on a net whose name holds escaped brackets, on a new cell, inside a new cell's window, with a source that is no net or cell, two of the ECO's own, an unread line, and a report that lists fewer violations than the router counted). tests/eco_judgement/mutants.sh runs that test on four altered copies of the script (the window test taken out, the routed-net test taken out, one own violation allowed, the judgement's first comment changed) and fails unless the test fails on each. Both run by hand, outside make and CI like the stage's script. Their output at the commit that adds them, and that of mutants.sh with one alteration that matches nothing, is in runs/eco2/judgement_test.txt: all eleven reports gave their expected outcome, the test failed on each altered copy, and the altered mutants.sh failed. The test does not run the router, so it does not show that the router's report on another layout keeps this form.
 
 Frozen figures
 --------------

@@ -15,7 +15,7 @@ fts_top is the fabric transmit scheduler of one ingress core of the fabric ingre
 
 Release 1.3 builds the top from the sources, which now hold release 1.2's registers, and mends two faults of release 1.2. The pins that the fabric reset gates (enqN_ready, crdN_ready, cmdN_valid, hreadyout, hresp) are gated by the raw reset and by the reset synchronizer's output, so a pulse shorter than a clock period no longer lets them take transfers before the logic behind them clears. An AHB-Lite transfer whose data phase meets a fabric reset ends with ERROR after it and changes nothing, and at power-up the bus's hready must be high at one edge of the fabric reset (Interface, section Resets). scan_en is no longer held in shift mode at either level, so its tree to the scan enables is timed against its 40% budget. `make signoff` builds the top with the flow and then the swap stages of eco/eco.mk, and signs off signoff/fts_top_eco1.toml. Run r13 (runs/r13/record.rst) is that make signoff on a clean clone of commit d02d9ee; its layouts equal those of the development run r12 file for file.
 
-Release 1.2's scripts and patches (eco/eco2.mk, eco/link_mask_eco.tcl, eco/link_mask_fix.tcl, eco/spef_without.py, eco/picture_eco2.tcl, eco/eco2/, designs/fts_top_eco2.json, signoff/fts_top_eco2.toml) stay in the tree but outside make and CI, since the sources already hold the change; they run at commit 9efb40c. Only the judgement of router violations in eco/link_mask_eco.tcl is exercised by `make check`, cut from the script and run on made-up reports (tests/eco_judgement). runs/eco2/record.rst gives its attempts and figures. Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Releases 1.0 and 1.1 rebuild at their tags, since the sources at later commits hold the newer RTL.
+Release 1.2's scripts and patches (eco/eco2.mk, eco/link_mask_eco.tcl, eco/link_mask_fix.tcl, eco/spef_without.py, eco/picture_eco2.tcl, eco/eco2/, designs/fts_top_eco2.json, signoff/fts_top_eco2.toml) stay in the tree but outside make and CI, since the sources already hold the change; they run at commit 9efb40c. The judgement of router violations in eco/link_mask_eco.tcl has a test of its own, outside make and CI like the script: `tclsh tests/eco_judgement/run.tcl` runs that judgement, cut from the script, on made-up reports, and `bash tests/eco_judgement/mutants.sh` sees the test fail on altered copies of the script (runs/eco2/record.rst, section Judgement of router violations, tested). runs/eco2/record.rst gives its attempts and figures. Release 1.1 put the slices' clock pins within 7.0 ps of each other at SS and raised setup at SS from +15.4 to +26.1 ps (runs/backend.rst, section Release 1.1: clock ECO; runs/fts_top_eco1_diagnosis.rst). Releases 1.0 and 1.1 rebuild at their tags, since the sources at later commits hold the newer RTL.
 
 ## Targets and results
 
@@ -54,11 +54,11 @@ Each figure names its run, and runs/index.rst gives every layout run with its co
 
 ## Building and testing
 
-The project needs the machine's sign-off command `signoff`, which judges every level, and OpenROAD, OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout as installed with the ASAP7 kit. `make check` also needs tclsh, and `make model` needs Debian's rumur.
+The project needs the machine's sign-off command `signoff`, which judges every level, and OpenROAD, OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog and KLayout as installed with the ASAP7 kit. `make model` needs Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, the slice through placement, the top's synthesis, the floorplan check, the early sign-off runs, and the test of release 1.2's ECO judgement of router violations on made-up reports (tests/eco_judgement; runs/eco2/record.rst, section Judgement of router violations, tested) |
+| `make check` | the checks of every landing (CI, called by `.ci/run`): lint at three slice sizes, both benches with mutants and coverage, the slice through placement, the top's synthesis, the floorplan check, the early sign-off runs |
 | `make signoff` | both levels from synthesis to GDS, the clock and setup swaps of the routed top (eco/eco.mk), the full `signoff run` of fts_slice and of signoff/fts_top_eco1.toml with --record, then the project's scripts on the swapped top's netlists; each level's release run (`signoff run` with --release, which compares its figures with the record and runs the planted faults) follows as a run of its own, since sign-off writes the record only in a run without --release; it leaves out the sign-off of signoff/fts_top.toml, which `signoff run` takes by hand |
 | `make lint`, `make bench` | Verilator lint at 768, 1,024 and 1,280 VOQs per slice; both benches on RTL under signoff |
 | `make fts_top-eco1`, `make eco1-release` | the clock and setup swaps of the routed top in build/fts_top_eco1, and both levels linked under build/release_eco1 |
